@@ -1,0 +1,136 @@
+=====================================
+Samarium-SPC Interface
+=====================================
+
+.. sectnum::
+
+Ports
+=====
+
+The ports are listed below by interface. Directions are from the block.
+Every port is synchronous to the clock named, except the resets.
+
+=====================  =====  ======  ============  ================================
+Port                   Dir    Width   Clock         Function
+=====================  =====  ======  ============  ================================
+``clk``                in     1                     Core clock, 12.0 ns
+``rst_n``              in     1                     Core reset, asynchronous, low
+``s_axi_aclk``         in     1                     Control-port clock, 24.0 ns
+``s_axi_aresetn``      in     1                     Control-port reset, asynchronous,
+                                                    low
+``scan_en``            in     1       ``clk``       Scan shift enable
+``scan_mode``          in     1       static        Test mode
+``scan_in``            in     8       ``clk``       Scan chain inputs
+``scan_out``           out    8       ``clk``       Scan chain outputs
+``in_valid``           in     1       ``clk``       Input beat valid
+``in_header``          in     1       ``clk``       Input beat is a header
+``in_data``            in     64      ``clk``       Input header or two pixels
+``out_valid``          out    1       ``clk``       Output beat valid
+``out_header``         out    1       ``clk``       Output beat is a header
+``out_data``           out    64      ``clk``       Output header or two pixels
+``s_axi_awvalid``      in     1       aclk          Write address valid
+``s_axi_awready``      out    1       aclk          Write address ready
+``s_axi_awaddr``       in     12      aclk          Write byte address
+``s_axi_wvalid``       in     1       aclk          Write data valid
+``s_axi_wready``       out    1       aclk          Write data ready
+``s_axi_wdata``        in     32      aclk          Write data
+``s_axi_wstrb``        in     4       aclk          Write byte strobes
+``s_axi_bvalid``       out    1       aclk          Write response valid
+``s_axi_bready``       in     1       aclk          Write response ready
+``s_axi_bresp``        out    2       aclk          Write response
+``s_axi_arvalid``      in     1       aclk          Read address valid
+``s_axi_arready``      out    1       aclk          Read address ready
+``s_axi_araddr``       in     12      aclk          Read byte address
+``s_axi_rvalid``       out    1       aclk          Read data valid
+``s_axi_rready``       in     1       aclk          Read data ready
+``s_axi_rdata``        out    32      aclk          Read data
+``s_axi_rresp``        out    2       aclk          Read response
+=====================  =====  ======  ============  ================================
+
+AWPROT and ARPROT are not used and have no ports. The streams are described
+in the specification, sections 2 to 4.
+
+Control Port
+============
+
+The slave takes one transfer at a time. It accepts a write when the write
+address and write data are both valid, and a read when the read address is
+valid, and raises the matching ready for one cycle. When a write and a read
+are both presented to an idle slave in the same cycle, the write is taken
+first and the read follows when the write response has been accepted. A read
+therefore always returns the value after every earlier accepted write.
+
+Addresses are byte addresses, and bits 1:0 are ignored. Register writes
+honour ``s_axi_wstrb`` byte by byte. Reads of unmapped addresses return zero
+with OKAY, and writes to unmapped or read-only addresses are ignored with
+OKAY. Every response is OKAY except the residual-table cases of section 4.
+
+Registers
+=========
+
+The registers are listed below. Reset values apply at a control-port reset
+for registers of the control-port domain and at a core reset for those of the
+core domain.
+
+=============  ===========  ======  =====  ===========  =============================
+Address        Name         Access  Reset  Domain       Contents
+=============  ===========  ======  =====  ===========  =============================
+0x000          ID           RO      -      constant     0x53504301
+0x004          CONTROL      RW      0      control      Bit 0 ENABLE
+0x008          STATUS       W1C/RO  0      core         Sticky bits and state, below
+0x00C          LINES_IN     RO      0      core         Headers received
+0x010          LINES_OUT    RO      0      core         Merged lines sent
+0x014          SATURATIONS  RO      0      core         Pairs with a saturated sum
+0x018          CORE_RESETS  RO      0      control      Core resets seen
+0x01C          EXPONENTS    RO      0      core         E of bin b in bits 4b+3:4b
+0x100 + 8s     OFFSET[s]    RW      0      control      Motion offset a[s], s = 0..15
+0x104 + 8s     RATE[s]      RW      0      control      Motion rate b[s], signed
+0x800 - 0xFFC  TABLE        RW      -      core (RT)    Residual table word
+                                                        ``address[10:2]``
+=============  ===========  ======  =====  ===========  =============================
+
+The counters are 32 bits wide and wrap. The STATUS bits are listed below.
+
+=====  ==========  ======  ==================================================
+Bit    Name        Access  Set when
+=====  ==========  ======  ==================================================
+0      BROKEN      W1C     A line is broken (gap or early header)
+1      OVERPASS    W1C     A line of pass 16 or more is dropped
+2      SATURATED   W1C     A merge sum saturates
+3      STRAY       W1C     A pixel beat arrives outside a line
+8      CORE_RESET  RO      The core is in reset (as seen by the control port)
+9      ACTIVE      RO      A group is being processed
+=====  ==========  ======  ==================================================
+
+A write of one to a sticky bit clears it. When an event sets a bit in the
+same core cycle as the clear, the bit stays set.
+
+Requests That Meet
+==================
+
+The outcome of every pair of requests that can meet on one register or
+resource is given below.
+
+==============================================  ===================================
+Requests                                        Outcome
+==============================================  ===================================
+Write and read of one register, same cycle      Write first, read returns the new
+                                                value
+Write of OFFSET/RATE and a header capturing it  A header at the core edge that
+at one clock edge                               coincides with the write's edge
+                                                captures the old value
+CONTROL.ENABLE changed inside a group           No effect until the next group's
+                                                first header
+TABLE write against the prefetch of one word    The write waits for a cycle
+                                                without a prefetch read, so a line
+                                                uses the old or the new word
+TABLE write and TABLE read, same cycle          Write first
+TABLE access while the core is in reset         SLVERR, no effect, read data zero
+TABLE access pending when the core reset        SLVERR; an interrupted write may or
+asserts                                         may not have been applied
+Control-port reset with a TABLE access pending  The access is abandoned with no
+                                                response, as for any transfer
+STATUS clear and an event on that bit, same     Bit stays set
+cycle
+Core reset and a header, same cycle             The header is ignored
+==============================================  ===================================

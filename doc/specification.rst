@@ -1,0 +1,391 @@
+=====================================
+Samarium-SPC Specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Samarium-SPC is the subaperture phase corrector and coherent merge of a
+spotlight SAR processor. It receives coarse subimages from the FFT block on
+its west edge, rotates every pixel by its curvature, motion and residual
+phase, and adds the sixteen subimages of each group of four range bins into
+four partial images held in block floating point. When the final subaperture
+of a range bin arrives, the merged range line leaves on the east edge with
+its line exponent. A control port (AXI4-Lite) holds the motion terms, the
+residual table, control and status.
+
+The block is one flat level, ``spc``, in sky130hd. It runs on a core clock
+of 12.0 ns and an AXI4-Lite clock of 24.0 ns made from the same source. It
+contains seven ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+The units are listed below in data-flow order.
+
+=================  ================  ==========================================  ============
+Unit               Module            Function                                    Macros
+=================  ================  ==========================================  ============
+Reorder buffer     ``spc_reorder``   Input register, line sequence, bit-reversed  RB0, RB1
+                                     to natural order, read schedule
+Phase generator    ``spc_phase``     Line record, quadratic recursion per lane,   RT
+                                     motion terms, residual table
+Rotator lanes      ``spc_rotator``   CORDIC rotation and gain correction, two     none
+                                     instances
+Merge unit         ``spc_merge``     Block-floating-point accumulate, output      PI0 to PI3
+Register file      ``spc_regs``      AXI4-Lite slave, registers, table access     none
+Wrappers           ``spc_sram``,     Macros, clock gates, test clock mux, reset   all seven
+                   ``spc_clock_gate``, synchronizers
+                   ``spc_clock_mux``,
+                   ``spc_reset_sync``
+=================  ================  ==========================================  ============
+
+Stream Formats
+==============
+
+Both streams carry a beat of 64 bits per cycle with a valid and a header
+flag. There is no back-pressure. A line is one header beat followed by 256
+pixel beats, each holding two pixels (lanes). A pixel is 16-bit I in bits
+15:0 and 16-bit Q in bits 31:16, two's complement. Lane 0 is bits 31:0 of
+the beat and lane 1 bits 63:32.
+
+The input header carries the fields below. Other bits are ignored.
+
+============  ========  ==================================================
+Field         Bits      Meaning
+============  ========  ==================================================
+range_bin     11:0      Range bin of the line
+curvature     47:16     Curvature coefficient c, signed 32 bits
+============  ========  ==================================================
+
+The output header carries the fields below. Other bits are zero.
+
+============  ========  ==================================================
+Field         Bits      Meaning
+============  ========  ==================================================
+range_bin     11:0      Range bin of the merged line
+exponent      15:12     Line exponent E
+incomplete    16        The line lacks part of a pass, or its group saw a
+                        control-port reset
+============  ========  ==================================================
+
+Input order
+-----------
+
+The FFT block delivers each line in bit-reversed order. Pixel beat j (0 to
+255) carries pixel bitrev9(2j) on lane 0 and pixel bitrev9(2j) + 256 on lane
+1, where bitrev9 reverses the nine bits of its argument. Pixels are numbered
+k = 0 to 511 in natural azimuth order.
+
+Output order
+------------
+
+The output line is one header beat followed by 256 pixel beats without gaps.
+Beat m (0 to 255) carries pixel 2m on lane 0 and pixel 2m + 1 on lane 1, in
+natural order.
+
+Line Sequence
+=============
+
+Groups and passes
+-----------------
+
+The FFT block sends, for each group of four range bins, the sixteen
+subapertures in turn, normally as subaperture 0 of bins 0 to 3, then
+subaperture 1 of bins 0 to 3, and so on. The block does not rely on that
+order.
+
+* The merge group of a line is ``range_bin[11:2]`` and its bin is
+  ``range_bin[1:0]``.
+* A header whose merge group differs from the current one starts a new
+  group, and so does the first header after a core reset. A new group clears
+  every pass count and incomplete flag at once. The exponents, headroom flags
+  and complete-line counts of all four bins are cleared when the group's first
+  written line begins to merge, so EXPONENTS shows the previous group's values
+  until then.
+* The pass of a line is the number of earlier headers of its bin in the
+  current group. Every header counts, including that of a broken, dropped or
+  ignored line. The pass selects the subaperture's motion terms, a[pass] and
+  b[pass].
+* The processing enable (CONTROL.ENABLE) is sampled at the first header of a
+  group. A group that starts while enabled is processed to its end, whatever
+  the enable does later. A group that starts while disabled is ignored to its
+  end: it writes nothing and sends nothing.
+* A line of pass 16 or more is dropped and sets STATUS.OVERPASS.
+* The line of pass 15 is the final pass of its bin. When it is complete and
+  its group is processed, the merged line of its bin is sent east.
+
+Complete and broken lines
+-------------------------
+
+A line is complete when its header is followed by exactly 256 pixel beats in
+consecutive cycles. It is broken when ``in_valid`` is low in a cycle before
+its 256th pixel beat (a gap), or when a header arrives before its 256th pixel
+beat (an early header, which also starts the next line).
+
+* A broken line changes nothing in the partial images, the exponents or the
+  headroom flags, because the fault is always seen before the line's first
+  merge cycle. Its read schedule stops when the fault is seen.
+* A broken line sets STATUS.BROKEN and marks its bin incomplete for the rest
+  of the group.
+* A broken line of pass 15 sends no merged line. The image writer then sees
+  one line fewer, and LINES_OUT shows it.
+* The next line runs on its own schedule. The reorder buffer half and line
+  record entry of a broken line are reused by the next header, so a broken
+  line never overwrites a complete line that is still being read. Halves and
+  entries advance only after a complete line.
+* A pixel beat outside a line (after the 256th pixel beat or before any
+  header) is ignored and sets STATUS.STRAY.
+* Idle cycles between lines are allowed and have no effect.
+
+Order of complete lines within a bin
+------------------------------------
+
+The block-floating-point rules below count the complete lines of a bin in
+the current group, not the passes, so that a broken line neither adds an
+image from an earlier group nor changes the weight of earlier passes. Let n
+be the number of earlier complete, processed lines of the bin in the group.
+The line with n = 0 is the bin's first line, and n = 1 its second.
+
+Reorder Buffer
+==============
+
+RB0 and RB1 are two banks. Pixel k is stored in bank ``k[0] ^ k[8]`` at
+address ``{half, k[8:1]}``, where half is the buffer half of the line. The
+two pixels of one beat always fall in different banks, and so do pixels 2m
+and 2m + 1, which share the address ``{half, m}``. Each bank therefore takes
+one write (port 0) and one read (port 1) per cycle.
+
+Natural pair m is read 234 + m cycles after the line's first pixel beat
+entered the input register. The latest arrival of either pixel of pair m is
+at beat 233 + m (reached at pairs 7 and 15), so a pair is read at least one
+cycle after its last write and never in the cycle of a write to the same
+word. The read schedule is set by the header's arrival, not by the data, so a
+short line never stalls the pipeline. The SRAM wrapper asserts that no cycle
+writes port 0 and reads port 1 at one address.
+
+Phase
+=====
+
+The phase is a 32-bit unsigned fraction of a turn (2^32 is one turn), and all
+phase arithmetic is modulo 2^32. For pixel k, u = k - 256 (from -256 to
+255), pass s and range bin r the phase is::
+
+  phase(k) = c*u*u + a[s] + b[s]*u + R[r[11:8]][k[8:4]]   (mod 2^32)
+
+c is the header's curvature coefficient (signed), a[s] and b[s] are the
+motion offset and rate registers of subaperture s (a[s] unsigned, b[s]
+signed), and R is the residual table. Products are taken as signed integers
+and reduced modulo 2^32. The pixel is multiplied by exp(-j*2*pi*phase/2^32).
+
+c, r, s, a[s] and b[s] are captured into a line record at the header. The
+record is two entries deep, so a register write or a control-port reset
+after the header never changes a line already in the block.
+
+Lane 0 handles pixels k = 2m (u from -256 in steps of 2) and lane 1 pixels
+k = 2m + 1 (u from -255 in steps of 2). The recursion uses only adders and
+exactly reproduces the formula above, because all terms are reduced modulo
+2^32.
+
+The residual table RT holds 512 words at address ``{r[11:8], k[8:4]}``: 16
+range-bin groups of 256 bins by 32 azimuth blocks of 16 pixels. Both pixels
+of a pair lie in one block, so RT is read once every eight pairs.
+
+Rotator
+=======
+
+Each lane rotates its pixel (I, Q) by the angle t = (-phase) mod 2^32, a
+fraction of a turn. The rotation is bit exact as follows, with N =
+``CORDIC_ITERATIONS`` (18; legal from 14 to 20), F = 4 guard bits and all
+right shifts arithmetic (rounding toward minus infinity).
+
+Quadrant stage.
+  q = ((t + 2^29) mod 2^32) >> 30, a value from 0 to 3.
+  z0 = t - q*2^30, taken as a signed 32-bit value (from -2^29 to 2^29 - 1).
+  (x, y) = (I, Q) for q = 0, (-Q, I) for q = 1, (-I, -Q) for q = 2 and
+  (Q, -I) for q = 3, as 17-bit signed values.
+  X0 = x * 2^F and Y0 = y * 2^F, in a 22-bit signed datapath.
+
+Iteration i, from 0 to N - 1.
+  A[i] = round(atan(2^-i) / (2*pi) * 2^32), the table ``ATAN_TABLE`` in
+  ``spc_pkg``.
+  If z_i >= 0: X' = X - (Y >> i), Y' = Y + (X >> i), z' = z - A[i].
+  Otherwise: X' = X + (Y >> i), Y' = Y - (X >> i), z' = z + A[i].
+
+Gain correction.
+  G = 19898, which is round(2^16 / (2 * K)) with K the CORDIC gain
+  (1.6467602). G is the same for every legal N.
+  I_out = (X_N * G + 2^19) >> 20 and Q_out = (Y_N * G + 2^19) >> 20.
+
+The gain correction halves the result. A fixed factor of one half is part
+of the output scale, so a full-scale pixel at any angle (magnitude up to
+46,341) leaves the rotator below 2^14.5 and never clips. No saturation is
+applied. The datapath never overflows its 22 bits, since |X|, |Y| stay below
+K * 46,341 * 2^4.
+
+Merge and Block Floating Point
+==============================
+
+Partial images
+--------------
+
+PI0 and PI1 hold the even and odd pixels of bins 0 and 1, PI2 and PI3 those
+of bins 2 and 3, each at address ``{bin[0], m}``. A word holds I in bits 15:0
+and Q in bits 31:16. Every cycle of a line reads (port 1) and writes (port 0)
+the two macros of its bin, one per lane. The write-back of pair m comes two
+cycles after its read, at the same address. The same address is read next
+by the next line of the same bin, at least 255 cycles after the write-back,
+so there is no read-after-write hazard.
+
+Exponent and headroom
+---------------------
+
+Each bin has an exponent E (4 bits) and a headroom flag H. Both are updated
+once for each complete, processed line of the bin, when that line begins to
+merge, so a broken line leaves them unchanged. For the bin's line with n
+complete predecessors in the group:
+
+=======  =========================  ======================  ==================
+n        Stored line is shifted     New exponent            Written value
+=======  =========================  ======================  ==================
+0        not read                   E = 0                   incoming pixel
+1        always, by one             E = E + 1               sum
+2 to 15  only if H is set           E = E + H               sum
+=======  =========================  ======================  ==================
+
+H is cleared when the line begins to merge and set if any value written by
+that line has |I| or |Q| of 2^14 or more. E never exceeds 15.
+
+The merge of one pixel (each of I and Q alike) is:
+
+1. The incoming rotator output v is shifted right by the new E with
+   rounding: v' = (v + 2^(E-1)) >> E for E > 0, and v' = v for E = 0. This
+   happens before the merge operand register.
+2. The stored value p is shifted right by one (p >> 1) if the line shifts,
+   else taken as it is.
+3. The sum is (p or p >> 1) + v' in 17 bits, saturated to the range -32768 to
+   32767. Each pair in which any of the four sums saturates adds one to
+   SATURATIONS and sets STATUS.SATURATED.
+4. The written value is v' for n = 0, else the saturated sum.
+
+From the second line on both operands are below 2^14 in magnitude, so the
+sum fits in 16 bits and saturation cannot occur. The saturation logic is
+kept as a guard.
+
+A merged value times 2^(E+1) is the coherent sum of the rotated input
+pixels of the bin, where the factor 2 is the rotator's fixed half. Sixteen
+full-scale passes in phase end at E = 4 or 5 (E = 4 when no rotated
+component reaches about 17,480).
+
+Output
+------
+
+The final-pass line of a bin sends the values it writes east, as one header
+beat followed by 256 pixel beats in consecutive cycles. The header carries
+the range bin of that line, the new E and the incomplete flag. The incomplete
+flag is set if any line of the bin in the group was broken, or the group saw
+a control-port reset at or before the final line's header. Each merged line
+adds one to LINES_OUT.
+
+Latency and Throughput
+======================
+
+Latency is counted from the cycle in which the first pixel beat of the
+final-pass line is at the west pins to the cycle in which the first merged
+pixel beat is at the east pins. The output header leaves one cycle earlier.
+The budget below has one rotator iteration per pipeline stage.
+
+=========================================================  =================
+Step                                                       Cycles
+=========================================================  =================
+Input register                                             1
+Reorder, first pixel beat to first natural pair readable   234
+Reorder read (address register, SRAM, output register)     2
+Phase generator                                            3
+Rotator: quadrant, N iterations, gain correction (2)       N + 3
+Merge input register (partial-image read issued)           1
+Exponent shift and merge operand register                  1
+Merge cycle                                                1
+Output register at the east edge                           1
+Total                                                      247 + N
+Bound                                                      274
+=========================================================  =================
+
+At N = 18 the latency is 265 cycles. It is the same for every line. The
+block accepts a line every 257 cycles (one header and 256 pixel beats), and
+merged lines of one group leave as often as their final passes arrive, so at
+most every 257 cycles.
+
+Clocks and Resets
+=================
+
+The clocks and resets are listed below.
+
+=================  ===========================  ==============================
+Signal             Period or kind               Domain
+=================  ===========================  ==============================
+``clk``            12.0 ns; 40.0 ns in shift    Stream path, macros, status
+``s_axi_aclk``     24.0 ns                      Control port and registers
+``rst_n``          Asynchronous, active low     Core domain
+``s_axi_aresetn``  Asynchronous, active low     Control-port domain
+=================  ===========================  ==============================
+
+The chip makes ``s_axi_aclk`` at half rate from the source of ``clk``, with
+its rising edges on alternate rising edges of ``clk``. Every path between the
+domains is therefore timed as a synchronous path and no data synchronizer is
+used. Signals passed between the domains are levels held for at least one
+``s_axi_aclk`` period, or request and acknowledge codes, never one-cycle
+pulses of ``clk``.
+
+Each reset is asserted asynchronously and released through a two-flop
+``spc_reset_sync`` in its own domain. Each domain also has a two-flop reset
+synchronizer of the other domain's reset, which gives it the other domain's
+reset state (asserted at once, released two of its own clock edges after the
+reset pin rises).
+
+Core reset alone
+  Clears the stream pipeline, the line sequence (so the next header starts a
+  group at pass 0), every pass count, exponent and headroom flag, the core
+  status bits and the core counters (LINES_IN, LINES_OUT, SATURATIONS), and
+  holds ``out_valid`` low. The registers, the residual table and the partial
+  images keep their contents. Input beats are ignored while the core is in
+  reset. A merged group in progress is lost. CORE_RESETS in the control-port
+  domain counts the core resets asserted while the control port is out of
+  reset, and keeps its value across them.
+
+Control-port reset alone
+  Returns the registers to their reset values (processing disabled, motion
+  terms zero) and holds every AXI ready low. A group in progress runs to its
+  end, and its merged lines whose final-pass header arrives at or after the
+  reset carry the incomplete flag. The residual table keeps its contents.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Residual table access
+---------------------
+
+A control-port access to RT is passed to the core domain by a request code
+and returned by an acknowledge code (2 bits each). The request code steps
+1, 2, 3, 1 and so on, and 0 means idle, so a code cleared by a reset never
+matches a pending request. The core serves a request when the request code
+is not 0 and differs from its acknowledge code, and then copies it. Both
+codes are cleared by either reset. An access that is pending when the core
+enters reset, or that arrives while the core is in reset, completes with
+SLVERR. A write interrupted by a core reset may or may not have been applied.
+
+The core applies a table write on port 0 in a cycle in which port 1 does not
+read, and a table read on port 1 in a cycle in which the prefetch does not
+read. A line therefore sees either the old or the new word, never a mixture.
+
+Test
+====
+
+The scan modes are ``func`` and ``shift``. In ``shift`` mode ``scan_mode``
+is high and ``clk`` runs at 40.0 ns. ``spc_clock_mux`` feeds the control-port
+domain from ``clk`` when ``scan_mode`` is high, and ``scan_mode`` bypasses
+each reset synchronizer. The flip-flops are replaced by sky130 scan
+flip-flops after the floorplan and stitched into eight chains by location
+after global placement, each chain within one functional clock domain.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with SCE on ``scan_en``.
+Synthesis infers gates for register enables, and the rotators, phase
+generator and merge unit each have an idle gate that stops them while no
+line is in flight.
