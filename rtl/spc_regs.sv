@@ -1,0 +1,359 @@
+// ============================================================================
+// spc_regs.sv  Control-port slave, registers and table access
+// ============================================================================
+
+module spc_regs
+  import spc_pkg::*;
+(
+  // Control-port domain
+  input  logic        aclk,
+  input  logic        axi_rst_n,
+  input  logic        core_in_reset,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  output logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  input  logic [11:0] s_axi_araddr,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+
+  // Core domain
+  input  logic        clk,
+  input  logic        core_rst_n,
+
+  // Levels to the stream units
+  output logic        enable,
+  input  logic [3:0]  motion_select,
+  output logic [31:0] motion_offset,
+  output logic [31:0] motion_rate,
+
+  // Residual table access
+  output logic [1:0]  table_request,
+  output logic        table_write,
+  output logic [8:0]  table_address,
+  output logic [31:0] table_write_data,
+  output logic [3:0]  table_write_mask,
+  input  logic [1:0]  table_acknowledge,
+  input  logic [31:0] table_read_data,
+
+  // Status from the core
+  input  logic        event_broken,
+  input  logic        event_overpass,
+  input  logic        event_stray,
+  input  logic        event_saturated,
+  input  logic        event_line_in,
+  input  logic        event_line_out,
+  input  logic [15:0] exponents,
+  input  logic        group_active
+);
+
+  localparam logic [11:0] ADDR_MOTION = 12'h100;
+
+  // ==========================================================================
+  // Control-port domain
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_ACCEPT,
+    READ_ACCEPT,
+    EXECUTE,
+    TABLE_WAIT,
+    WRITE_RESPONSE,
+    READ_RESPONSE
+  } slave_state_t;
+
+  slave_state_t state;
+
+  logic        access_write;
+  logic [11:2] access_address;
+  logic [31:0] access_data;
+  logic [3:0]  access_strobe;
+  logic        response_error;
+
+  logic        control_enable;
+  logic [31:0] offset      [PASSES];
+  logic [31:0] rate        [PASSES];
+  logic [3:0]  status_clear;
+  logic [31:0] core_resets;
+  logic        core_reset_seen;
+  logic        core_reset_last;
+
+  logic [3:0]  status_sticky;
+  logic [31:0] lines_in;
+  logic [31:0] lines_out;
+  logic [31:0] saturations;
+
+  // Byte offsets are ignored
+  logic [3:0] unused_byte_offsets;
+
+  assign unused_byte_offsets = {s_axi_awaddr[1:0], s_axi_araddr[1:0]};
+
+  // Address decode
+  logic       table_hit;
+  logic       motion_hit;
+  logic [3:0] motion_index;
+  logic       motion_is_rate;
+  logic       register_write;
+
+  assign table_hit      = access_address[11];
+  assign motion_hit     = access_address[11:7] == ADDR_MOTION[11:7];
+  assign motion_index   = access_address[6:3];
+  assign motion_is_rate = access_address[2];
+  assign register_write = state == EXECUTE && access_write && !table_hit;
+
+  // Next request code
+  logic [1:0] next_request;
+
+  assign next_request = table_request == 2'd3 ? 2'd1 : table_request + 2'd1;
+
+  // Table access outcome
+  // A request code of 0 while waiting means that a core reset withdrew the
+  // request or kept it from being issued, so the access ends in SLVERR.
+  logic table_abort;
+  logic table_done;
+
+  assign table_abort = core_in_reset || table_request == 2'd0;
+  assign table_done  = !table_abort && table_acknowledge == table_request;
+
+  // Slave sequence
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      state          <= IDLE;
+      access_write   <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            state        <= WRITE_ACCEPT;
+            access_write <= 1'b1;
+          end else if (s_axi_arvalid) begin
+            state        <= READ_ACCEPT;
+            access_write <= 1'b0;
+          end
+        end
+
+        WRITE_ACCEPT,
+        READ_ACCEPT: begin
+          state <= EXECUTE;
+        end
+
+        EXECUTE: begin
+          if (table_hit) begin
+            state <= TABLE_WAIT;
+          end else begin
+            state          <= access_write ? WRITE_RESPONSE : READ_RESPONSE;
+            response_error <= 1'b0;
+          end
+        end
+
+        TABLE_WAIT: begin
+          if (table_abort || table_done) begin
+            state          <= access_write ? WRITE_RESPONSE : READ_RESPONSE;
+            response_error <= table_abort;
+          end
+        end
+
+        WRITE_RESPONSE: begin
+          if (s_axi_bready)
+            state <= IDLE;
+        end
+
+        READ_RESPONSE: begin
+          if (s_axi_rready)
+            state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Handshake outputs
+  assign s_axi_awready = state == WRITE_ACCEPT;
+  assign s_axi_wready  = state == WRITE_ACCEPT;
+  assign s_axi_arready = state == READ_ACCEPT;
+  assign s_axi_bvalid  = state == WRITE_RESPONSE;
+  assign s_axi_rvalid  = state == READ_RESPONSE;
+  assign s_axi_bresp   = response_error ? RESP_SLVERR : RESP_OKAY;
+  assign s_axi_rresp   = response_error ? RESP_SLVERR : RESP_OKAY;
+
+  // Transfer capture
+  always_ff @(posedge aclk) begin
+    if (state == WRITE_ACCEPT) begin
+      access_address <= s_axi_awaddr[11:2];
+      access_data    <= s_axi_wdata;
+      access_strobe  <= s_axi_wstrb;
+    end else if (state == READ_ACCEPT) begin
+      access_address <= s_axi_araddr[11:2];
+    end
+  end
+
+  // Table request code
+  // core_in_reset asserts asynchronously. It is used here without a further
+  // flop, so that the code is cleared at the first aclk edge of a core reset,
+  // before the core can leave reset and see it.
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n)
+      table_request <= 2'd0;
+    else if (core_in_reset)
+      table_request <= 2'd0;
+    else if (state == EXECUTE && table_hit)
+      table_request <= next_request;
+  end
+
+  // The transfer registers stay unchanged until the access responds, so they
+  // carry the table fields for as long as the request is pending.
+  assign table_write      = access_write;
+  assign table_address    = access_address[10:2];
+  assign table_write_data = access_data;
+  assign table_write_mask = access_strobe;
+
+  // Byte-strobed write
+  function automatic logic [31:0] merge_bytes(input logic [31:0] current,
+                                              input logic [31:0] data,
+                                              input logic [3:0]  strobe);
+    for (int lane = 0; lane < 4; lane++)
+      merge_bytes[8*lane +: 8] = strobe[lane] ? data[8*lane +: 8] : current[8*lane +: 8];
+  endfunction
+
+  // CONTROL and STATUS clear
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      control_enable <= 1'b0;
+      status_clear   <= 4'd0;
+    end else begin
+      status_clear <= 4'd0;
+      if (register_write && access_address == ADDR_CONTROL[11:2] && access_strobe[0])
+        control_enable <= access_data[0];
+      if (register_write && access_address == ADDR_STATUS[11:2] && access_strobe[0])
+        status_clear <= access_data[3:0];
+    end
+  end
+
+  assign enable = control_enable;
+
+  // Motion terms
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      for (int pass = 0; pass < PASSES; pass++) begin
+        offset[pass] <= 32'd0;
+        rate[pass]   <= 32'd0;
+      end
+    end else if (register_write && motion_hit) begin
+      if (motion_is_rate)
+        rate[motion_index] <= merge_bytes(rate[motion_index], access_data, access_strobe);
+      else
+        offset[motion_index] <= merge_bytes(offset[motion_index], access_data, access_strobe);
+    end
+  end
+
+  assign motion_offset = offset[motion_select];
+  assign motion_rate   = rate[motion_select];
+
+  // Core reset count
+  // The count uses its own sampled copy of core_in_reset, so one edge is
+  // never counted twice when the asynchronous assertion meets an aclk edge.
+  // Both flops reset to 1, so a core reset already under way when the
+  // control port leaves reset is not counted.
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      core_reset_seen <= 1'b1;
+      core_reset_last <= 1'b1;
+      core_resets     <= 32'd0;
+    end else begin
+      core_reset_seen <= core_in_reset;
+      core_reset_last <= core_reset_seen;
+      if (core_reset_seen && !core_reset_last)
+        core_resets <= core_resets + 32'd1;
+    end
+  end
+
+  // Register read
+  logic [31:0] register_value;
+
+  always_comb begin
+    register_value = 32'd0;
+    if (motion_hit) begin
+      register_value = motion_is_rate ? rate[motion_index] : offset[motion_index];
+    end else begin
+      case ({access_address, 2'b00})
+        ADDR_ID:          register_value = ID_VALUE;
+        ADDR_CONTROL:     register_value = {31'd0, control_enable};
+        ADDR_STATUS:      register_value = {22'd0, group_active, core_in_reset, 4'd0, status_sticky};
+        ADDR_LINES_IN:    register_value = lines_in;
+        ADDR_LINES_OUT:   register_value = lines_out;
+        ADDR_SATURATIONS: register_value = saturations;
+        ADDR_CORE_RESETS: register_value = core_resets;
+        ADDR_EXPONENTS:   register_value = {16'd0, exponents};
+        default:          register_value = 32'd0;
+      endcase
+    end
+  end
+
+  // Read data
+  // Table addresses read as 0 from the register mux, which is the data of
+  // an access that ends in SLVERR.
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n)
+      s_axi_rdata <= 32'd0;
+    else if (state == EXECUTE && !access_write)
+      s_axi_rdata <= register_value;
+    else if (state == TABLE_WAIT && !access_write && table_done)
+      s_axi_rdata <= table_read_data;
+  end
+
+  // ==========================================================================
+  // Core domain
+  // ==========================================================================
+
+  // Sticky status
+  // The clear mask lasts one aclk cycle, which is two clk cycles. It is
+  // applied in the first of them only, so an event in either cycle is kept.
+  logic [3:0] status_events;
+  logic [3:0] status_clear_last;
+  logic [3:0] status_clear_now;
+
+  assign status_events    = {event_stray, event_saturated, event_overpass, event_broken};
+  assign status_clear_now = status_clear & ~status_clear_last;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_clear_last <= 4'd0;
+      status_sticky     <= 4'd0;
+    end else begin
+      status_clear_last <= status_clear;
+      status_sticky     <= (status_sticky & ~status_clear_now) | status_events;
+    end
+  end
+
+  // Line and saturation counters
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lines_in    <= 32'd0;
+      lines_out   <= 32'd0;
+      saturations <= 32'd0;
+    end else begin
+      if (event_line_in)
+        lines_in <= lines_in + 32'd1;
+      if (event_line_out)
+        lines_out <= lines_out + 32'd1;
+      if (event_saturated)
+        saturations <= saturations + 32'd1;
+    end
+  end
+
+endmodule
