@@ -1,0 +1,115 @@
+# ============================================================================
+# flow.mk  Floorplan, scan and placement rules
+# ============================================================================
+
+DESIGN      ?= spc
+BUILD       ?= build
+OUTLINE     ?= base
+NETLIST     ?= $(BUILD)/$(DESIGN)/synth/$(DESIGN).v
+SDC         ?= constraints/$(DESIGN)_func.sdc
+VIEWS_DIR   ?= $(BUILD)/$(DESIGN)/views
+
+DESIGN_DIR   = $(BUILD)/$(DESIGN)
+RUN_DIR      = $(DESIGN_DIR)/$(OUTLINE)
+
+SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_REF    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF    := $(VIEWS_DIR)/$(SRAM).lef
+SRAM_LIB    := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+FLOW_SCRIPTS := flow/setup.tcl flow/read_constraints.tcl
+
+.PHONY: views floorplan scan place check_floorplan check_floorplan_rotated flow_ci \
+        place_timing route_trial
+
+# ----------------------------------------------------------------------------
+# Run-time SRAM views
+# ----------------------------------------------------------------------------
+# The LEF gets an antenna gate area on every input pin, which the kit's view
+# lacks, so that the router protects the nets into the SRAMs.
+$(SRAM_LEF): $(SRAM_REF)/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The Liberty loses its 0.04 ns input slew limit, which no cell can meet. The
+# constraints set the limit that repair works to.
+$(SRAM_LIB): $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+views: $(SRAM_LEF) $(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage runs with the outline taken from the folder it builds.
+stage_env = RUN_DIR=$(DESIGN_DIR)/$(1) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(1) \
+            NETLIST=$(NETLIST) SDC=$(SDC)
+
+define run_stage
+	mkdir -p $(@D)/logs $(@D)/reports
+	$(call stage_env,$*) $(PNR_RUN) $(1) > $(@D)/logs/$(2).log 2>&1 \
+	  || (tail -n 30 $(@D)/logs/$(2).log; rm -f $@ $(@:.odb=.def); exit 1)
+endef
+
+$(DESIGN_DIR)/%/1_floorplan.odb: $(NETLIST) $(SDC) $(SRAM_LEF) $(SRAM_LIB) \
+    $(FLOW_SCRIPTS) flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+$(DESIGN_DIR)/%/2_scan.odb: $(DESIGN_DIR)/%/1_floorplan.odb \
+    $(FLOW_SCRIPTS) flow/scan_swap.tcl
+	$(call run_stage,flow/scan_swap.tcl,2_scan)
+
+$(DESIGN_DIR)/%/3_place.odb: $(DESIGN_DIR)/%/2_scan.odb \
+    $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/check_place.tcl
+	$(call run_stage,flow/place.tcl,3_place)
+
+# Each stage writes its DEF beside its database, for tools that cannot read
+# the database
+$(DESIGN_DIR)/%.def: $(DESIGN_DIR)/%.odb ;
+
+$(DESIGN_DIR)/%/reports/floorplan_check.txt: $(DESIGN_DIR)/%/3_place.odb \
+    scripts/check_floorplan.tcl flow/outline.tcl
+	$(call stage_env,$*) $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(@D)/../logs/check_floorplan.log 2>&1 \
+	  || (cat $(@D)/../logs/check_floorplan.log; rm -f $@; exit 1)
+	cat $@
+
+floorplan: $(RUN_DIR)/1_floorplan.odb
+scan:      $(RUN_DIR)/2_scan.odb
+place:     $(RUN_DIR)/3_place.odb
+
+check_floorplan: $(RUN_DIR)/reports/floorplan_check.txt
+
+# The floorplan check must fail on the placed base design with RT turned
+check_floorplan_rotated: $(DESIGN_DIR)/base/3_place.def
+	PNR_RUN='$(PNR_RUN)' BUILD=$(BUILD) bash tests/check_floorplan_rotated.sh
+
+# Continuous integration: the base outline through placement, with its
+# constraint, placement and supply checks, then the floorplan targets
+flow_ci: $(DESIGN_DIR)/base/reports/floorplan_check.txt
+
+# ----------------------------------------------------------------------------
+# Timing of the placed design in each mode
+# ----------------------------------------------------------------------------
+SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
+
+$(DESIGN_DIR)/%/reports/3_place_func_summary.txt: $(DESIGN_DIR)/%/3_place.odb flow/report_timing.tcl
+	$(call stage_env,$*) STAGE=3_place MODE=func $(PNR_RUN) flow/report_timing.tcl \
+	  > $(@D)/../logs/3_place_func.log 2>&1 || (tail -n 20 $(@D)/../logs/3_place_func.log; exit 1)
+
+$(DESIGN_DIR)/%/reports/3_place_shift_summary.txt: $(DESIGN_DIR)/%/3_place.odb flow/report_timing.tcl $(SHIFT_SDC)
+	$(call stage_env,$*) SDC=$(SHIFT_SDC) STAGE=3_place MODE=shift $(PNR_RUN) flow/report_timing.tcl \
+	  > $(@D)/../logs/3_place_shift.log 2>&1 || (tail -n 20 $(@D)/../logs/3_place_shift.log; exit 1)
+
+place_timing: $(RUN_DIR)/reports/3_place_func_summary.txt $(RUN_DIR)/reports/3_place_shift_summary.txt
+	cat $^
+
+# ----------------------------------------------------------------------------
+# Trial global route: west column overflow and read-data loads
+# ----------------------------------------------------------------------------
+$(DESIGN_DIR)/%/reports/4_trial_route.txt: $(DESIGN_DIR)/%/3_place.odb flow/route_trial.tcl
+	$(call stage_env,$*) $(PNR_RUN) flow/route_trial.tcl \
+	  > $(@D)/../logs/4_trial_route.log 2>&1 || (tail -n 20 $(@D)/../logs/4_trial_route.log; exit 1)
+
+route_trial: $(RUN_DIR)/reports/4_trial_route.txt
