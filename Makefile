@@ -1,0 +1,59 @@
+# ============================================================================
+# Makefile  Samarium-SPC build, checks and hand-off
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include tools/synth.mk
+include flow/flow.mk
+
+SIGNOFF     ?= signoff
+PYTHON      ?= python3
+SIGNOFF_OUT  = build/signoff
+
+.PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The reference model and its cases, the RTL and bench under sign-off, then
+# synthesis and the base outline through placement with equivalence, the
+# early sign-off of the placed database and the floorplan check.
+test: model-test cases-check function synth equiv flow_ci early
+	@echo "all checks passed"
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# The committed cases must be what the model writes now.
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	$(SIGNOFF) run signoff/spc.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+early: $(DESIGN_DIR)/base/3_place.def
+	$(SIGNOFF) run signoff/spc.toml --early $< --out $(SIGNOFF_OUT)/early
+
+signoff: signoff-base signoff-short
+
+signoff-base:
+	$(SIGNOFF) run signoff/spc.toml --out $(SIGNOFF_OUT)/spc
+
+signoff-short:
+	$(SIGNOFF) run signoff/spc_short.toml --out $(SIGNOFF_OUT)/spc_short
