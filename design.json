@@ -15,29 +15,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "s_axi_aclk", "period_ns": 24.0, "target_ns": 24.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 24.0,
+      "target_ns": 24.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "s_axi_aresetn", "active": "low", "sync": false}
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "spc_tb",
-    "files": ["tb/sram_model.v", "tb/spc_tb.sv"],
+    "files": [
+      "tb/sram_model.v",
+      "tb/spc_tb_axi.sv",
+      "tb/spc_tb_monitor.sv",
+      "tb/spc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ramp",
+      "+test=fullscale",
+      "+test=rotator",
+      "+test=errors",
+      "+test=enable",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=table_reset",
+      "+test=requests"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/spc_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/spc_func.sdc"]
+    "sdc": [
+      "constraints/spc_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_line_cycles", "claimed": 257},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": 257
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
