@@ -269,7 +269,7 @@ module spc
   );
 
   // Lanes stay in step
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!core_rst_n)
     rotated0_valid == rotated1_valid && (!rotated0_valid || rotated0_first == rotated1_first));
 
   // ==========================================================================

@@ -348,6 +348,6 @@ module spc_phase (
   );
 
   // No table write in a cycle that reads the table
-  assert property (@(posedge clk) !(rt_write_enable && rt_read_enable));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rt_write_enable && rt_read_enable));
 
 endmodule

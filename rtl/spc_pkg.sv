@@ -7,7 +7,7 @@ package spc_pkg;
   // Sizing
   // Rotator depth, legal from 14 to 20. Latency moves one cycle per
   // iteration; throughput never does.
-  localparam int CORDIC_ITERATIONS = 18;
+  localparam int CORDIC_ITERATIONS = 20;
 
   // Stream formats
   localparam int PIXEL_BITS   = 16;

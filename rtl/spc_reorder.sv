@@ -294,7 +294,7 @@ module spc_reorder
   );
 
   // No read meets a write of the same word
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(write_enable && schedule_valid &&
       (bank0_write_address == read_address || bank1_write_address == read_address)));
 
