@@ -27,8 +27,8 @@ The findings of the first review are listed below.
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
 R1    Pair 7 (pixel 15) and pair 15      serious   Pair m is read at 234 + m, one cycle  SRAM wrapper assertion in
-      (pixel 31) are written and read               after its last write. Latency 265 at  every run; ``ramp``
-      in one bank at one address in the             N = 18                                (pixels carry their index,
+      (pixel 31) are written and read               after its last write. Latency 267 at  every run; ``ramp``
+      in one bank at one address in the             N = 20                                (pixels carry their index,
       same cycle when read at 233 + m                                                     back-to-back lines)
 R2    A pixel of magnitude above 32767   serious   The gain correction halves the        ``fullscale``,
       clips in the rotator (30000,                  result, a fixed factor of the output  ``workload``

@@ -195,7 +195,7 @@ Rotator
 
 Each lane rotates its pixel (I, Q) by the angle t = (-phase) mod 2^32, a
 fraction of a turn. The rotation is bit exact as follows, with N =
-``CORDIC_ITERATIONS`` (18; legal from 14 to 20), F = 4 guard bits and all
+``CORDIC_ITERATIONS`` (20; legal from 14 to 20), F = 4 guard bits and all
 right shifts arithmetic (rounding toward minus infinity).
 
 Quadrant stage.
@@ -310,7 +310,7 @@ Total                                                      247 + N
 Bound                                                      274
 =========================================================  =================
 
-At N = 18 the latency is 265 cycles. It is the same for every line. The
+At N = 20 the latency is 267 cycles. It is the same for every line. The
 block accepts a line every 257 cycles (one header and 256 pixel beats), and
 merged lines of one group leave as often as their final passes arrive, so at
 most every 257 cycles.
