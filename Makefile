@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/synth.mk
+include tools/sim.mk
 include flow/flow.mk
 
 SIGNOFF     ?= signoff
