@@ -61,8 +61,56 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
   [$twin_inst findITerm SCE] connect $scan_enable
 }
-global_connect
 puts "scan swap: $swapped flip-flops swapped, $kept already scan flops"
+
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. Each gate
+# must open while scan_en is high, or the registers behind it never shift.
+# The tie cell left without a load is removed with its net.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+  if {$old_net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+    foreach driver $drivers {
+      set other_loads 0
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $old_net} {
+          incr other_loads
+        }
+      }
+      if {$other_loads == 0} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+global_connect
+puts "scan swap: $gates clock gates moved to scan_en"
 
 # ----------------------------------------------------------------------------
 # Results
