@@ -419,12 +419,20 @@ def case_errors():
             pixels = random_pixels(rng)
             if (s, bin_index) == (15, 0):
                 gap = (200, 2)
+            elif (s, bin_index) == (6, 1):
+                # The line stops at beat 233, the beat that starts the read
+                # schedule, and the next header follows 21 idle cycles
+                # later, so that a schedule started by mistake would read a
+                # word in the cycle the next line writes it.
+                count = 233
             elif (s, bin_index) == (0, 1):
                 pixels = bounded_pixels(rng, 0, 9000)
             elif (s, bin_index) == (1, 1):
                 count = 0
             stream.line(range_bin, rng.getrandbits(32), pixels, count, gap)
-            if count:
+            if count == 233:
+                stream.idle(21)
+            elif count:
                 stream.idle(rng.randint(0, 5))
     model = case.run()
 
