@@ -59,19 +59,33 @@ set column_x(east)   [expr {$core_urx - $macro_width}]
 set row_top(south)  [routing_cell_top \
   [expr {$core_lly + $outline(south_strip) + $macro_height}] up]
 set row_top(north)  [routing_cell_top [expr {$core_ury - $outline(north_strip)}] down]
-# The channel below RT holds its read buffers, so it gets the larger share
-set row_top(middle) [routing_cell_top \
-  [expr {($row_top(south) + $row_top(north)) / 2.0}] up]
 
-#                slot  instance                   column  row     orientation
+# The west column holds three macros and has gaps of its own. RB0 and RT
+# stand at the same height in both outlines and RB1 follows the north edge,
+# so the base outline's extra height goes to the upper channel.
+set row_top(west_south)  [routing_cell_top \
+  [expr {$core_lly + $outline(west_south_gap) + $macro_height}] up]
+set row_top(west_middle) [routing_cell_top \
+  [expr {$row_top(west_south) + $outline(lower_channel) + $macro_height}] up]
+set row_top(west_north)  [routing_cell_top [expr {$core_ury - $outline(west_north_gap)}] down]
+set upper_channel [expr {$row_top(west_north) - $macro_height - $row_top(west_middle)}]
+if {$upper_channel < $outline(upper_channel) - 1e-6} {
+  error [format "upper channel of the west column is %.2f um, under %.2f" \
+    $upper_channel $outline(upper_channel)]
+}
+
+# RB1 is mirrored like RB0, so that its read data leave through the upper
+# channel and not along the north gap to the west channel, whose north end
+# carries the control-port wires.
+#                slot  instance                   column  row          orientation
 set macro_slots {
-                 RB0   u_reorder*u_rb0*u_macro    west    south   MX
-                 RT    u_phase*u_rt*u_macro       west    middle  R180
-                 RB1   u_reorder*u_rb1*u_macro    west    north   R0
-                 PI0   u_merge*u_pi0*u_macro      centre  south   R180
-                 PI2   u_merge*u_pi2*u_macro      centre  north   MY
-                 PI1   u_merge*u_pi1*u_macro      east    south   MX
-                 PI3   u_merge*u_pi3*u_macro      east    north   R0
+                 RB0   u_reorder*u_rb0*u_macro    west    west_south   MX
+                 RT    u_phase*u_rt*u_macro       west    west_middle  R180
+                 RB1   u_reorder*u_rb1*u_macro    west    west_north   MX
+                 PI0   u_merge*u_pi0*u_macro      centre  south        R180
+                 PI2   u_merge*u_pi2*u_macro      centre  north        MY
+                 PI1   u_merge*u_pi1*u_macro      east    south        MX
+                 PI3   u_merge*u_pi3*u_macro      east    north        R0
 }
 
 set macros {}
@@ -121,7 +135,11 @@ foreach {slot pattern column row orientation} $macro_slots {
 # Soft blockages keep global placement out of the channels between facing
 # macros, whose mouths carry the read data and write ports. Buffers and
 # legalization may still use them. The corridor is far wider and stays open.
+# The north end of the west channel stays open too, so that the control
+# port's registers sit under the north pins rather than along the north strip
+# of PI2.
 set channel_limit 150.0
+set core_middle [expr {($core_lly + $core_ury) / 2.0}]
 foreach first $placed_macros {
   foreach second $placed_macros {
     if {[string compare [$first getName] [$second getName]] >= 0} { continue }
@@ -134,7 +152,105 @@ foreach first $placed_macros {
     if {$x_hi > $x_lo && $y_lo - $y_hi > 0 && $y_lo - $y_hi < $channel_limit} {
       create_blockage -soft -region [list $x_lo [expr {$y_hi + 2}] $x_hi [expr {$y_lo - 2}]]
     } elseif {$y_hi > $y_lo && $x_lo - $x_hi > 0 && $x_lo - $x_hi < $channel_limit} {
+      if {abs($x_lo - $column_x(centre)) < 0.01 && $y_lo > $core_middle} {
+        set y_hi [expr {$y_hi - $outline(port_registers)}]
+      }
       create_blockage -soft -region [list [expr {$x_hi + 10}] $y_lo [expr {$x_lo - 10}] $y_hi]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# West column rows
+# ----------------------------------------------------------------------------
+# The gaps of the west column carry most of the wires between the west strip
+# and the corridor, so their rows and met1 rails are cut away, leaving met1
+# free for routing. Only the first row beyond the halo of each face with
+# dout pins comes back after the taps, for the read-data buffers.
+#
+# The west strip keeps rows only beside RT and its two channels, between the
+# write faces of RB0 and RB1, where the input register and the write logic
+# go. The placer would otherwise spill corridor logic into the rest of the
+# strip, whose wires then cross the west column.
+proc read_face_edges {inst} {
+  set box [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match dout* [[$iterm getMTerm] getName]] || $net eq "NULL"} { continue }
+    if {[$net getITermCount] < 2 && [$net getBTermCount] == 0} { continue }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      lappend edges [list [$box yMin] below]
+    } else {
+      lappend edges [list [$box yMax] above]
+    }
+  }
+  return [lsort -unique $edges]
+}
+
+proc cut_row_span {row x_lo x_hi} {
+  set block [$row getBlock]
+  set site  [$row getSite]
+  set step  [$site getWidth]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set name  [$row getName]
+  set sites [$row getSiteCount]
+  set left  [expr {max(0, ($x_lo - $x) / $step)}]
+  set right [expr {min($sites, ($x_hi - $x + $step - 1) / $step)}]
+  odb::dbRow_destroy $row
+  if {$left > 0} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left $step
+  }
+  if {$right < $sites} {
+    odb::dbRow_create $block ${name}_east $site [expr {$x + $right * $step}] $y \
+      $orient HORIZONTAL [expr {$sites - $right}] $step
+  }
+}
+
+# The rows are cut on the site grid over the west column and its side halos
+set core      [$block getCoreArea]
+set site      [[lindex [$block getRows] 0] getSite]
+set site_step [$site getWidth]
+set row_step  [$site getHeight]
+set halo_y    [expr {round(2 * $dbu)}]
+set span_lo   [expr {[$core xMin] + (round(($column_x(west) - 10) * $dbu) - [$core xMin])
+  / $site_step * $site_step}]
+set span_hi   [expr {[$core xMin] + (round(($column_x(west) + $macro_width + 10) * $dbu)
+  - [$core xMin] + $site_step - 1) / $site_step * $site_step}]
+
+set gap_edges [list [$core yMin]]
+set buffer_rows {}
+foreach inst $placed_macros {
+  if {[[$inst getBBox] xMin] != round($column_x(west) * $dbu)} { continue }
+  lappend gap_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  foreach edge [read_face_edges $inst] {
+    lassign $edge y side
+    if {$side eq "below"} {
+      set index [expr {($y - $halo_y - [$core yMin]) / $row_step - 1}]
+    } else {
+      set index [expr {($y + $halo_y - [$core yMin] + $row_step - 1) / $row_step}]
+    }
+    lappend buffer_rows $index
+  }
+}
+lappend gap_edges [$core yMax]
+set gap_edges [lsort -integer $gap_edges]
+
+set band_low  [lindex $gap_edges 2]
+set band_high [lindex $gap_edges end-2]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $span_hi} { continue }
+  if {[$box yMax] <= $band_low || [$box yMin] >= $band_high} {
+    cut_row_span $row [$core xMin] $span_hi
+    continue
+  }
+  foreach {gap_lo gap_hi} $gap_edges {
+    if {[$box yMax] > $gap_lo && [$box yMin] < $gap_hi} {
+      cut_row_span $row $span_lo $span_hi
+      break
     }
   }
 }
@@ -142,7 +258,31 @@ foreach first $placed_macros {
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+tapcell -distance 14 -tapcell_master $tap_master
+
+# The tap step removes row areas under about 14 um between a macro and the
+# core edge, so the read-data rows of the west column are made here, each
+# with a tap every 30 sites as in the other rows.
+set tap [[ord::get_db] findMaster $tap_master]
+set tap_pitch [expr {30 * $site_step}]
+set read_taps 0
+foreach index [lsort -integer -unique $buffer_rows] {
+  set y [expr {[$core yMin] + $index * $row_step}]
+  set orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
+  set sites [expr {($span_hi - $span_lo) / $site_step}]
+  odb::dbRow_create $block READ_ROW_$index $site $span_lo $y $orient HORIZONTAL $sites $site_step
+  create_blockage -soft -region [list [expr {$span_lo / $dbu}] [expr {$y / $dbu}] \
+    [expr {$span_hi / $dbu}] [expr {($y + $row_step) / $dbu}]]
+  for {set x [expr {$span_lo + $tap_pitch / 2}]} {$x < $span_hi} {incr x $tap_pitch} {
+    set inst [odb::dbInst_create $block $tap READ_ROW_TAP_${index}_$read_taps]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr read_taps
+  }
+}
+puts "west column: [llength [lsort -unique $buffer_rows]] read-data rows, $read_taps taps"
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -181,8 +321,7 @@ proc pin_row_start {centre count step pitch offset} {
 
 set short_north_top [routing_cell_top \
   [expr {$base_core_ury - $outline(short_strip) - $outline(north_strip)}] down]
-set short_rt_centre [expr {[routing_cell_top \
-  [expr {($row_top(south) + $short_north_top) / 2.0}] up] - $macro_height / 2.0}]
+set rt_centre [expr {$row_top(west_middle) - $macro_height / 2.0}]
 set short_corridor_centre [expr {($row_top(south) + $short_north_top - $macro_height) / 2.0}]
 set west_channel_centre [expr {$column_x(west) + $macro_width + $outline(west_channel) / 2.0}]
 
@@ -190,7 +329,7 @@ set west_channel_centre [expr {$column_x(west) + $macro_width + $outline(west_ch
 set in_data   [bus_bits in_data 64]
 set west_pins [concat [lrange $in_data 0 31] in_valid in_header [lrange $in_data 32 63]]
 place_pin_row $west_pins met3 west \
-  [pin_row_start $short_rt_centre [llength $west_pins] 2.72 0.68 0.34] 2.72
+  [pin_row_start $rt_centre [llength $west_pins] 2.72 0.68 0.34] 2.72
 
 # Output stream, the same order along the corridor
 set out_data  [bus_bits out_data 64]
@@ -212,8 +351,14 @@ set north_pins [concat \
   s_axi_bvalid s_axi_bready [bus_bits s_axi_bresp 2] \
   s_axi_arvalid s_axi_arready [bus_bits s_axi_araddr 12] \
   s_axi_rvalid s_axi_rready [bus_bits s_axi_rdata 32] [bus_bits s_axi_rresp 2]]
-place_pin_row $north_pins met2 north \
-  [pin_row_start $west_channel_centre [llength $north_pins] 0.92 0.46 0.23] 0.92
+# The row ends at the east edge of the west channel, since the north strip of
+# PI2 carries that macro's read data and has no room for control-port wires.
+# Its west part lies over the north gap of the west column, whose only pins,
+# the write port of RB1, are at its west end.
+set north_end   [expr {$column_x(centre) - 10.0}]
+set north_start [expr {floor(($north_end - ([llength $north_pins] - 1) * 0.92 - 0.23) / 0.46)
+  * 0.46 + 0.23}]
+place_pin_row $north_pins met2 north $north_start 0.92
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -18,9 +18,10 @@ SRAM_LEF    := $(VIEWS_DIR)/$(SRAM).lef
 SRAM_LIB    := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
 FLOW_SCRIPTS := flow/setup.tcl flow/read_constraints.tcl
+TCLSH       ?= tclsh
 
 .PHONY: views floorplan scan place check_floorplan check_floorplan_rotated flow_ci \
-        place_timing route_trial
+        place_timing route_trial compare_pins compare_pins_moved
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -113,3 +114,16 @@ $(DESIGN_DIR)/%/reports/4_trial_route.txt: $(DESIGN_DIR)/%/3_place.odb flow/rout
 	  > $(@D)/../logs/4_trial_route.log 2>&1 || (tail -n 20 $(@D)/../logs/4_trial_route.log; exit 1)
 
 route_trial: $(RUN_DIR)/reports/4_trial_route.txt
+
+# ----------------------------------------------------------------------------
+# Pins of the shorter outline against the base
+# ----------------------------------------------------------------------------
+compare_pins: $(DESIGN_DIR)/base/3_place.def $(DESIGN_DIR)/short/3_place.def \
+    scripts/compare_pins.tcl flow/outline.tcl
+	mkdir -p $(DESIGN_DIR)/short/reports
+	$(TCLSH) scripts/compare_pins.tcl $(DESIGN_DIR)/base/3_place.def \
+	  $(DESIGN_DIR)/short/3_place.def | tee $(DESIGN_DIR)/short/reports/pin_comparison.txt
+
+# The comparison must fail on the shorter outline with one north pin moved
+compare_pins_moved: $(DESIGN_DIR)/base/3_place.def $(DESIGN_DIR)/short/3_place.def
+	BUILD=$(BUILD) bash tests/compare_pins_moved.sh

@@ -39,11 +39,47 @@ source $flow_dir/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # An SRAM read pin drives at most 27.6 fF, about 50 um of wire, but placement
 # puts its register beside the logic it feeds. Each read pin that has a load
-# gets a buffer in the first row outside its face, so that the pin's own net
-# stays short whatever the later steps do with the rest of the path.
+# gets a buffer on a free site of the first row outside its face, so that the
+# pin's own net stays short whatever the later steps do with the rest of the
+# path. The buffers stay fixed through repair and legalization, since the rows
+# along the west column are few and fill with repair buffers.
 set block [ord::get_db_block]
-set row_height 2.72
-set read_buffers 0
+set buffer_cell sky130_fd_sc_hd__buf_4
+set buffer_width [[[ord::get_db] findMaster $buffer_cell] getWidth]
+set halo [expr {round(2 * $dbu)}]
+
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![$inst isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_site {row x width} {
+  global taken
+  lassign [$row getOrigin] origin y
+  set step [[$row getSite] getWidth]
+  set x [expr {$origin + round(double($x - $origin) / $step) * $step}]
+  set row_end [[$row getBBox] xMax]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        lassign $span lo hi
+        if {$x < $hi && $x + $width > $lo} {
+          set x [expr {$origin + (($hi - $origin + $step - 1) / $step) * $step}]
+          set moved 1
+        }
+      }
+    }
+  }
+  if {$x + $width > $row_end} { return "" }
+  return $x
+}
+
+set read_buffers {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} { continue }
   set macro_box [$inst getBBox]
@@ -52,18 +88,44 @@ foreach inst [$block getInsts] {
     if {![string match dout* [[$iterm getMTerm] getName]] || $net eq "NULL"} { continue }
     if {[$net getITermCount] < 2 && [$net getBTermCount] == 0} { continue }
     set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-      set y [expr {[$macro_box yMin] / $dbu - 2.0 - $row_height / 2.0}]
-    } else {
-      set y [expr {[$macro_box yMax] / $dbu + 2.0 + $row_height / 2.0}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set below [expr {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]}]
+
+    set row ""
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box xMin] > $pin_x - $buffer_width || [$box xMax] < $pin_x + $buffer_width} { continue }
+      if {$below && [$box yMax] <= [$macro_box yMin] - $halo} {
+        if {$row eq "" || [$box yMax] > [[$row getBBox] yMax]} { set row $candidate }
+      } elseif {!$below && [$box yMin] >= [$macro_box yMax] + $halo} {
+        if {$row eq "" || [$box yMin] < [[$row getBBox] yMin]} { set row $candidate }
+      }
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
-      -location [list $x $y] -buffer_name read_buffer -net_name read_data
-    incr read_buffers
+    if {$row eq ""} {
+      error "no row beside [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set x [free_site $row [expr {$pin_x - $buffer_width / 2}] $buffer_width]
+    if {$x eq ""} {
+      error "no free site beside [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set y [[$row getBBox] yMin]
+
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name read_buffer -net_name read_data
+    set buffer ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] getName] ne [$inst getName]} { set buffer [$load getInst] }
+    }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $buffer_width}]]
+    lappend read_buffers $buffer
   }
 }
-puts "read-data buffers: $read_buffers"
+set_dont_touch [lmap buffer $read_buffers {$buffer getName}]
+puts "read-data buffers: [llength $read_buffers]"
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -75,6 +137,11 @@ repair_design
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
+
+unset_dont_touch [lmap buffer $read_buffers {$buffer getName}]
+foreach buffer $read_buffers {
+  $buffer setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -102,11 +102,14 @@ foreach inst $standard_cells {
 }
 result "cells inside macro halos" $intruders 0 [expr {$intruders == 0}]
 
-# Channels: every gap under 150 um between facing macros has a soft blockage
+# Channels: every gap under 150 um between facing macros has a soft blockage,
+# but for the north end of the west channel, which is left to the control
+# port's registers
 set blockages {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { lappend blockages [microns [$blockage getBBox]] }
 }
+set macro_columns [lsort -real -unique [lmap inst $macros {lindex [microns [$inst getBBox]] 0}]]
 set channels 0
 set open_channels 0
 foreach first $macros {
@@ -122,6 +125,9 @@ foreach first $macros {
     if {$x_hi > $x_lo && $y_lo > $y_hi && $y_lo - $y_hi < 150} {
       set channel [list $x_lo [expr {$y_hi + 2}] $x_hi [expr {$y_lo - 2}]]
     } elseif {$y_hi > $y_lo && $x_lo > $x_hi && $x_lo - $x_hi < 150} {
+      if {abs($x_lo - [lindex $macro_columns 1]) < 0.001 && $y_lo > ($core_y1 + $core_y2) / 2} {
+        set y_hi [expr {$y_hi - $outline(port_registers)}]
+      }
       set channel [list [expr {$x_hi + 10}] $y_lo [expr {$x_lo - 10}] $y_hi]
     }
     if {$channel eq ""} { continue }
@@ -170,7 +176,7 @@ result "read pins with a load beyond 50 um (of $read_pins)" \
 set expected_slots {
                 u_reorder*u_rb0*u_macro   0       0    MX
                 u_phase*u_rt*u_macro      0       1    R180
-                u_reorder*u_rb1*u_macro   0       2    R0
+                u_reorder*u_rb1*u_macro   0       2    MX
                 u_merge*u_pi0*u_macro     1       0    R180
                 u_merge*u_pi2*u_macro     1       1    MY
                 u_merge*u_pi1*u_macro     2       0    MX
@@ -434,7 +440,7 @@ proc next_stage {net {depth 0}} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "A"
-        && [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+        && [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
       set found [next_stage [[$inst findITerm X] getNet] [expr {$depth + 1}]]
       if {$found ne ""} { return $found }
     }
