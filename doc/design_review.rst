@@ -49,10 +49,10 @@ R7    A reset of one domain makes the    serious   Request and acknowledge codes
       other see a phantom table request             as idle, cleared by either reset;     ``core_reset``
       or count                                      reset states cross through two-flop
                                                     synchronizers
-R8    SRAM read pins cannot drive the    serious   West column turned so its channels    Global route of the
-      channels (27.6 fF limit)                      carry inputs and table read data;     shorter outline (overflow,
-                                                    2 um halos and rows on read faces     dout capacitance); sign-off
-                                                                                          ``electrical``
+R8    SRAM read pins cannot drive the    serious   West column gaps shared by what       Global route of the
+      channels (27.6 fF limit)                      faces them; 2 um halos and a row of   shorter outline (overflow,
+                                                    read buffers on every read face       dout capacitance); sign-off
+                                                    (see S7)                              ``electrical``
 R9    The datapath packs the corridor's  serious   Corridor folded at the centre-east    Floorplan check, density
       west half to 87%                              channel                               per region at most 65%
 R10   The register file does not fit     serious   Register file in the corridor, only   Floorplan check and global
@@ -87,4 +87,22 @@ S5    A 10% derate on the typical-only   serious   SRAM delays and checks derate
       slow corner                                   and fast-to-typical ratios
 S6    Scan capture between the two       serious   ``scan_en`` left free in the          Sign-off ``slack`` in mode
       domains is never checked for hold             ``shift`` constraints                 ``shift``
+====  =================================  ========  ====================================  ==========================
+
+Later Change
+============
+
+The case below was found by the trial global route of the shorter outline,
+after the first synthesis had corrected the planned size. The changed
+floorplan was checked the same way.
+
+====  =================================  ========  ====================================  ==========================
+Case  Failing case                       Severity  Fix                                   Covered by
+====  =================================  ========  ====================================  ==========================
+S7    At about 25,300 cells the core is  serious   Gaps re-split by what faces them,     Global route of both
+      1,371 um high, so the west column             rows in the gaps cut but one read-    outlines (0 overflow),
+      leaves 67 um for four gaps in the             buffer row per read face, RB1         floorplan check (dout load,
+      shorter outline: 903 overflows,               mirrored so its read data use the     buffer distance, density);
+      RT read pins loaded to 60.75 fF               upper channel, north pins kept over   runs 002 and 003
+                                                    the west channel
 ====  =================================  ========  ====================================  ==========================

@@ -389,3 +389,127 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with SCE on ``scan_en``.
 Synthesis infers gates for register enables, and the rotators, phase
 generator and merge unit each have an idle gate that stops them while no
 line is in flight.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle about 1.6:1, long west to east, sized so that
+standard cells fill 42% of the area that the macros and their halos leave
+free. Utilization on that definition is reported by the floorplan check. The
+width is set by three macro columns of 683.10 um, the west strip (40.02 um)
+and the two channels between the columns (60.26 and 34.96 um), so the height
+takes the area.
+
+The standard-cell area that sizes the core is derived below from the
+synthesized netlist at 20 rotator iterations.
+
+===============================================  ==============
+Item                                             Area (um2)
+===============================================  ==============
+Synthesized cells (25,277 cells)                 271,909
+Scan flip-flops, measured after the swap         36,631
+Placement repair, measured                       65,663
+Clock tree and later repair, 5% allowance        18,710
+Tap cells, 1.5% of the free area                 14,625
+Total                                            407,538
+Free area at 42%                                 970,300
+===============================================  ==============
+
+Rounded to whole sites and rows, the two outlines have the sizes below. The
+shorter outline gives up a full-width north strip of 21 rows (57.12 um), the
+whole number of rows nearest one eighth of the free area (121,900 um2), and
+its utilization rises to 48%.
+
+===================  =======================  =======================
+Item                 Base                     Shorter
+===================  =======================  =======================
+Core (um)            2184.54 x 1389.92        2184.54 x 1332.80
+Die (um)             2204.78 x 1406.24        2204.78 x 1349.12
+Aspect ratio         1.57                     1.64
+Free area (um2)      974,975                  850,194
+===================  =======================  =======================
+
+The die adds 10.12 um on the west and east and 8.16 um on the south and north
+for the pins. West, east and south pins stand at the same positions in both
+outlines. North pins keep their order and x positions and move down by the
+strip.
+
+Macros
+------
+
+The macros stand in three columns. Their slots are listed below. The north
+row of the centre and east columns and RB1 move down with the north edge in
+the shorter outline.
+
+======  =========================  ===========  ==================================
+Macro   Slot                       Orientation  Faces
+======  =========================  ===========  ==================================
+RB0     West column, south         MX           Write port up into the lower
+                                                channel, read data down
+RT      West column, middle        R180         Read data down into the lower
+                                                channel, write port up
+RB1     West column, north         MX           Write port up into the north gap,
+                                                read data down into the upper
+                                                channel
+PI0     Centre column, south       R180         Port 0 at the corridor
+PI1     East column, south         MX           Port 0 at the corridor
+PI2     Centre column, north       MY           Port 0 at the corridor
+PI3     East column, north         R0           Port 0 at the corridor
+======  =========================  ===========  ==================================
+
+The three macros of the west column (1249.62 um) leave 140.30 um in the base
+and 83.18 um in the shorter outline. The gaps are shared by what faces them.
+
+========================  ========  ========  ====================================
+Gap                       Base      Shorter   Holds
+========================  ========  ========  ====================================
+Below RB0                 10.80     10.80     2 um halo, one row of read buffers
+Between RB0 and RT        31.96     31.96     Write port of RB0, read data of RT,
+                                              wires to the corridor
+Between RT and RB1        87.16     31.96     Write port of RT, read data of RB1,
+                                              wires to the corridor
+Above RB1                 10.38     8.46      Write port of RB1, no rows
+========================  ========  ========  ====================================
+
+Every face with read pins keeps a 2 um halo and one row of read buffers, with
+a ``buf_4`` beside each read pin, so each read bit is buffered within 50 um
+of its pin and loads the pin with under 5 fF against its 27.56 fF limit. Other
+faces keep 10 um halos. The channels between facing macros carry soft
+placement blockages, except the north 120 um of the west channel, which holds
+the control port's registers under the north pins.
+
+Corridor
+--------
+
+The logic corridor lies between the south and north rows of the centre and
+east columns (521.86 um high in the base and 459.76 um in the shorter
+outline) and continues into the west column beside RT. The placer spreads the
+phase generator, both rotator lanes, the merge unit and the register file
+over it. The density of every 100 um region of the corridor stays at or below
+65% after global placement (57.6% worst in the base, 62.9% in the shorter
+outline). The merge unit sits where the four port 0 corners of the partial
+image macros meet the corridor, at the mouth of the channel between the
+centre and east columns.
+
+Pins
+----
+
+The input stream enters on the west edge, the output stream leaves on the
+east edge, the control port enters on the north edge over the west channel,
+and clocks, resets and scan enter on the south edge at the south end of the
+west channel. Signals use met1 to met4.
+
+Power Grid
+==========
+
+The supply nets are ``vccd1`` and ``vssd1``. The grid has met1 rails along
+the rows, met4 stripe pairs (1.6 um wide, 1.7 um apart) in the channels
+between the macro columns and at a pitch near 50 um over the corridor, and
+met5 strap pairs (3.2 um wide, 3.6 um apart) at a 180 um pitch across the
+whole block, on the tracks of the chip's straps. Straps that cross an SRAM
+connect to its met4 supply pins by via4. The met5 straps are the block's
+supply pins. Static drop is analyzed with feed points only at the west and
+east ends of every strap, with 6 mW for each SRAM, against 3% per rail.
