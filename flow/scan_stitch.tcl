@@ -242,28 +242,37 @@ foreach chain $chains {
 }
 close $report
 
-foreach net [lsort -unique $old_outputs] {
-  if {[llength [$net getBTerms]] > 0} { continue }
-  set loads 0
+# The old outputs were driven by tie cells, through port buffers in the
+# synthesized netlist. Each net left without a load goes with its driver,
+# back to the tie cell, so that no old net keeps a port's name.
+proc remove_unloaded {net} {
+  if {[$net getBTermCount] > 0} { return }
+  set drivers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} { incr loads }
-  }
-  if {$loads > 0} { continue }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *__conb_* [[$inst getMaster] getName]]} {
-      set used 0
-      foreach pin [$inst getITerms] {
-        set other [$pin getNet]
-        if {$other ne "NULL" && $other ne $net && [$pin getIoType] eq "OUTPUT"
-            && ([$other getITermCount] > 1 || [$other getBTermCount] > 0)} {
-          set used 1
-        }
-      }
-      if {!$used} { odb::dbInst_destroy $inst }
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
     }
   }
-  if {[$net getITermCount] == 0} { odb::dbNet_destroy $net }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      set other [$pin getNet]
+      if {$other eq "NULL" || [$pin getSigType] in {POWER GROUND}} { continue }
+      if {[$pin getIoType] eq "OUTPUT"} { return }
+      lappend inputs $other
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+}
+
+foreach net [lsort -unique $old_outputs] {
+  remove_unloaded $net
 }
 
 global_connect
