@@ -11,3 +11,7 @@ EQUIV        ?= eqcheck
 # Thread counts are pinned so that runs repeat exactly
 THREADS      ?= 8
 PNR_RUN       = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# Global route options of this router alone: routes held to the tracks, or
+# the upper layers are routed off them where the die is crowded
+PNR_GLOBAL_ROUTE_ARGS ?= -keep_to_tracks
