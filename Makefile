@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/route.mk
 
 SIGNOFF     ?= signoff
 PYTHON      ?= python3
@@ -20,10 +21,13 @@ SIGNOFF_OUT  = build/signoff
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The reference model and its cases, the RTL and bench under sign-off, then
-# synthesis and the base outline through placement with equivalence, the
-# early sign-off of the placed database and the floorplan check.
-test: model-test cases-check function synth equiv flow_ci early
+# The reference model and its cases, the RTL and bench under sign-off with
+# coverage and mutants, the four-state reset check, then synthesis and the
+# base outline through placement with equivalence, the early sign-off of the
+# placed database, the floorplan check and the scan shift simulation. Each
+# project check also runs once on its bad input, where it must fail.
+test: model-test cases-check function xcheck xcheck-bad synth equiv flow_ci \
+      early check_floorplan_rotated scan-sim scan-sim-bad
 	@echo "all checks passed"
 
 # ----------------------------------------------------------------------------
@@ -43,7 +47,7 @@ cases-check: cases
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	$(SIGNOFF) run signoff/spc.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function

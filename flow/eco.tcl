@@ -1,0 +1,139 @@
+# ============================================================================
+# eco.tcl  Timing and limit repair on the routed database
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+set input_db $::env(RUN_DIR)/5_route.odb
+set ::clock_tree_built 1
+source $flow_dir/setup.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_library  [get_name [get_libs *${sram_master}*]]
+set corner_libraries {
+  slow sky130_fd_sc_hd__ss_100C_1v60
+  fast sky130_fd_sc_hd__ff_n40C_1v95
+}
+set mode_constraints [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+foreach {mode sdc} $mode_constraints {
+  set_mode $mode
+  set ::env(SDC) $sdc
+  source $flow_dir/read_constraints.tcl
+  foreach {corner library} $corner_libraries {
+    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    define_scene $scene -mode $mode -liberty [list $library $sram_library]
+  }
+}
+set_mode func
+set_propagated_clock [all_clocks]
+
+# Tie cells keep a free site on each side and and2_0 stays out, for the kit's
+# npc.2 rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_use [get_lib_cells sky130_fd_sc_hd__and2_0]
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc read_extraction {stage} {
+  foreach corner {slow fast} {
+    foreach scene [list $corner shift_$corner] {
+      read_spef -corner $scene $::run_dir/${stage}_$corner.spef
+    }
+  }
+}
+
+proc scene_slack {scene side} {
+  set worst 1e9
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc limit_violations {} {
+  set text ""
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  return [regexp -all {VIOLATED} $text]
+}
+
+proc timing_summary {title} {
+  set line [format "%-10s" $title]
+  foreach scene {slow fast shift_slow shift_fast} {
+    append line [format " %9.3f %9.3f" [scene_slack $scene max] [scene_slack $scene min]]
+  }
+  append line [format " %7d" [limit_violations]]
+  return $line
+}
+
+# The routed stage's own extraction is read, since extracting here would drop
+# the router's patches from the database that this stage writes.
+remove_fillers
+read_extraction 5_route
+
+set summary [list [format "%-10s %19s %19s %19s %19s %7s" "" \
+  "slow setup/hold" "fast setup/hold" "shift_slow" "shift_fast" limits] \
+  [timing_summary before]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Cells that the repair adds or resizes are legalized around the routed ones,
+# and only the nets that they touch are routed again.
+# Slew and load limits keep margins of 10% and 15%, since the extraction here
+# reads lighter than sign-off's: an SRAM read net at 26.8 fF against 30.7 fF,
+# and eight pins under the slew limit that sign-off put up to 4% over it.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 15
+repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+detailed_placement
+global_route -end_incremental
+
+detailed_route -output_drc $run_dir/reports/5_eco_drc.rpt -verbose 1
+
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_rounds 0
+while {[set antenna_count [check_antennas -report_file $run_dir/reports/5_eco_antennas.rpt]] > 0} {
+  if {[incr antenna_rounds] > 3} {
+    error "$antenna_count antenna violations left after $antenna_rounds rounds of repair"
+  }
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  detailed_placement
+  detailed_route -output_drc $run_dir/reports/5_eco_drc.rpt -verbose 1
+}
+
+set drc_report $run_dir/reports/5_eco_drc.rpt
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  error "detailed routing left violations, see $drc_report"
+}
+
+write_db  $run_dir/5_eco.odb
+write_def $run_dir/5_eco.def
+
+# ----------------------------------------------------------------------------
+# Timing after the round
+# ----------------------------------------------------------------------------
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $run_dir/5_eco_$corner.spef
+}
+read_extraction 5_eco
+lappend summary [timing_summary after]
+
+set report [open $run_dir/reports/5_eco_timing.rpt w]
+puts $report [join $summary \n]
+close $report
+puts [join $summary \n]
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $run_dir/reports/5_eco_limits.rpt
+report_checks -path_delay max -group_path_count 5 -scenes slow >  $run_dir/reports/5_eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast >> $run_dir/reports/5_eco_paths.rpt
+report_design_area

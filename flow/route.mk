@@ -1,0 +1,87 @@
+# ============================================================================
+# route.mk  Clock tree, routing, ECO, finish, GDS and hand-off rules
+# ============================================================================
+
+KLAYOUT      ?= klayout
+HANDOFF_DIR   = $(BUILD)/handoff/$(OUTLINE)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(SRAM_REF)/gds/$(SRAM).gds
+MODE_SDC     := $(SDC) $(SHIFT_SDC) constraints/$(DESIGN)_common.sdc
+
+.PHONY: cts route eco finish gds handoff
+
+# Sign-off reads the final DEF, which make would otherwise delete as a step
+# on the way to the GDS
+.PRECIOUS: $(DESIGN_DIR)/%/final.def $(HANDOFF_DIR)/constraints/%.sdc
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# These stages time both modes, so they take the scan shift constraints too.
+# Options that only the router in use takes come from the tool settings.
+define run_timed_stage
+	mkdir -p $(@D)/logs $(@D)/reports
+	$(call stage_env,$*) SHIFT_SDC=$(SHIFT_SDC) GLOBAL_ROUTE_ARGS='$(PNR_GLOBAL_ROUTE_ARGS)' \
+	  $(PNR_RUN) $(1) > $(@D)/logs/$(2).log 2>&1 \
+	  || (tail -n 30 $(@D)/logs/$(2).log; rm -f $@ $(@:.odb=.def); exit 1)
+endef
+
+$(DESIGN_DIR)/%/4_cts.odb: $(DESIGN_DIR)/%/3_place.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/cts.tcl
+	$(call run_timed_stage,flow/cts.tcl,4_cts)
+
+$(DESIGN_DIR)/%/5_route.odb: $(DESIGN_DIR)/%/4_cts.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/route.tcl
+	$(call run_timed_stage,flow/route.tcl,5_route)
+
+$(DESIGN_DIR)/%/5_eco.odb: $(DESIGN_DIR)/%/5_route.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/eco.tcl
+	$(call run_timed_stage,flow/eco.tcl,5_eco)
+
+$(DESIGN_DIR)/%/6_final.odb: $(DESIGN_DIR)/%/5_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl
+	$(call run_timed_stage,flow/finish.tcl,6_final)
+
+$(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout reads the LEFs by their full paths, the SRAM's from the run-time
+# copy that the layout was made with.
+$(DESIGN_DIR)/%/final.gds: $(DESIGN_DIR)/%/final.def flow/gds.py $(KIT_GDS) $(SRAM_GDS)
+	$(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$< -rd gds_file=$@ -rd top_cell=$(DESIGN) \
+	  -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
+	  -rd cell_gds_files="$(KIT_GDS) $(SRAM_GDS)" \
+	  > $(@D)/logs/final_gds.log 2>&1 \
+	  || (tail -n 20 $(@D)/logs/final_gds.log; rm -f $@; exit 1)
+	tail -n 1 $(@D)/logs/final_gds.log
+
+cts:    $(RUN_DIR)/4_cts.odb
+route:  $(RUN_DIR)/5_route.odb
+eco:    $(RUN_DIR)/5_eco.odb
+finish: $(RUN_DIR)/6_final.odb
+gds:    $(RUN_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, from a copy of
+# the constraints without driving cells on the inputs.
+HANDOFF_CORNERS := slow typical fast
+
+$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/spc_%.lib: $(RUN_DIR)/6_final.odb flow/handoff.tcl $(FLOW_SCRIPTS) \
+    $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(MODE_SDC)))
+	mkdir -p $(@D)/logs
+	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* \
+	  $(PNR_RUN) flow/handoff.tcl > $(@D)/logs/handoff_$*.log 2>&1 \
+	  || (tail -n 20 $(@D)/logs/handoff_$*.log; rm -f $@; exit 1)
+
+handoff: $(RUN_DIR)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spc_$(corner).lib)
+	cp $(RUN_DIR)/final.gds $(HANDOFF_DIR)/spc.gds
+	mkdir -p $(HANDOFF_DIR)/sdc
+	cp $(MODE_SDC) $(HANDOFF_DIR)/sdc/
+	ls -l $(HANDOFF_DIR)

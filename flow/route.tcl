@@ -1,0 +1,150 @@
+# ============================================================================
+# route.tcl  Global route, antenna repair and detailed route
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+set input_db $::env(RUN_DIR)/4_cts.odb
+set ::clock_tree_built 1
+source $flow_dir/setup.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_library  [get_name [get_libs *${sram_master}*]]
+set corner_libraries {
+  slow sky130_fd_sc_hd__ss_100C_1v60
+  fast sky130_fd_sc_hd__ff_n40C_1v95
+}
+set mode_constraints [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+foreach {mode sdc} $mode_constraints {
+  set_mode $mode
+  set ::env(SDC) $sdc
+  source $flow_dir/read_constraints.tcl
+  foreach {corner library} $corner_libraries {
+    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    define_scene $scene -mode $mode -liberty [list $library $sram_library]
+  }
+}
+set_mode func
+set_propagated_clock [all_clocks]
+
+# Tie cells keep a free site on each side and and2_0 stays out, for the kit's
+# npc.2 rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_use [get_lib_cells sky130_fd_sc_hd__and2_0]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# No capacity is held back on any layer. With a reserve of 0.15, 0.10, 0.05
+# and 0.05 on met1 to met4 the global router put 95 gcell edges over the
+# reduced capacity and sent a net of the north strip 1.3 mm round RB1, which
+# broke the slew limit after detailed routing. Without it no edge is over its
+# tracks and detailed routing closes as fast.
+set_global_routing_layer_adjustment met1-met4 0.0
+
+# Options that only the router in use takes come from the tool settings. The
+# present one needs the option that keeps global routes on the tracks: without
+# it the upper layers are routed off them, and this floorplan then lost 1.9 ns
+# of setup and broke the slew or load limit on 87 pins.
+set global_route_options {}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+  set global_route_options $::env(GLOBAL_ROUTE_ARGS)
+}
+global_route {*}$global_route_options -congestion_report_file $run_dir/reports/5_congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# Timing alone is repaired here. Electrical repair on global routes put about
+# 700 buffers into the west strip beside RT, which the incremental route could
+# not then fit. Limits are met after detailed routing without it, and the ECO
+# stage repairs any that the extracted wires break.
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Besides diodes the repair uses jumpers and, on nets into the SRAMs' met4
+# pins, where diodes alone cannot reach the ratio, buffers with an open
+# output that add gate area to the net.
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $run_dir/reports/5_route_drc.rpt -verbose 1
+
+# Nets rerouted by the detailed router can break the rules again, so antenna
+# repair and routing are repeated until the check is clean.
+set antenna_rounds 0
+while {[set antenna_count [check_antennas -report_file $run_dir/reports/5_antennas.rpt]] > 0} {
+  if {[incr antenna_rounds] > 3} {
+    error "$antenna_count antenna violations left after $antenna_rounds rounds of repair"
+  }
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  detailed_placement
+  detailed_route -output_drc $run_dir/reports/5_route_drc.rpt -verbose 1
+}
+puts "antenna violations: $antenna_count after $antenna_rounds further rounds"
+
+set drc_report $run_dir/reports/5_route_drc.rpt
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  error "detailed routing left violations, see $drc_report"
+}
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db  $run_dir/5_route.odb
+write_def $run_dir/5_route.def
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+# The kit's rules for maximum RC time the slow corner and those for minimum RC
+# the fast one.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $run_dir/5_route_$corner.spef
+}
+foreach corner {slow fast} {
+  foreach scene [list $corner shift_$corner] {
+    read_spef -corner $scene $run_dir/5_route_$corner.spef
+  }
+}
+
+proc scene_slack {scene side} {
+  set worst 1e9
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set report [open $run_dir/reports/5_route_timing.rpt w]
+puts $report [format "%-12s %12s %12s" scene setup_ns hold_ns]
+foreach scene {slow fast shift_slow shift_fast} {
+  puts $report [format "%-12s %12.3f %12.3f" $scene [scene_slack $scene max] [scene_slack $scene min]]
+}
+close $report
+set channel [open $run_dir/reports/5_route_timing.rpt]
+puts [read $channel]
+close $channel
+
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $run_dir/reports/5_route_limits.rpt
+report_checks -path_delay max -group_path_count 5 -scenes slow >  $run_dir/reports/5_route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast >> $run_dir/reports/5_route_paths.rpt
+report_design_area
