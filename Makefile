@@ -62,3 +62,13 @@ signoff-base:
 
 signoff-short:
 	$(SIGNOFF) run signoff/spc_short.toml --out $(SIGNOFF_OUT)/spc_short
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+# The small picture in the README, from the final DEF of the base outline
+picture: $(DESIGN_DIR)/base/final.def scripts/layout_picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< VIEWS_DIR=$(VIEWS_DIR) RESOLUTION=3.0 \
+	  PNG_OUT=doc/images/spc_base.png openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(DESIGN_DIR)/base/logs/picture.log 2>&1 || { tail -5 $(DESIGN_DIR)/base/logs/picture.log; exit 1; }
