@@ -1,0 +1,22 @@
+run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell_area_um2
+001_first_synthesis,2026-12-20,f8a1f8d,none,synthesis (fan-out estimate),-1.578,-204.672,,,,271909
+002_short_outline_tightened (18 iterations),2026-12-20,aab6928,short,3_place and trial global route,,,,0,,
+002_short_outline_tightened (20 iterations),2026-12-20,f8a1f8d,short,3_place and trial global route,,,,403,,
+003_short_outline_rb1_mirrored,2026-12-20,f8a1f8d,short,3_place and trial global route,+0.255,,,0,,
+003_short_outline_rb1_mirrored,2026-12-20,f8a1f8d,base,3_place and trial global route,-0.231,,,0,,
+004_clock_tree_first,2026-12-20,aab6928,base,4_cts,+0.370,0.000,+0.050,,,376817
+005_clock_tree_axi_balance,2026-12-20,aab6928,base,4_cts,+0.530,0.000,+0.050,,,377516
+006_clock_tree_both_modes,2026-12-20,aab6928,base,4_cts,+0.559,0.000,+0.101,,,377779
+007_route_antennas,2026-12-20,ee1481a,base,5_route (stopped on 47 antenna violations),,,,0,0,
+008_port_buffers,2026-12-20,ee1481a,base,final (sign-off of slack electrical clocks),+1.229,0.000,+0.114,0,0,
+009_route_layer_reserve (reserve 0.15),2026-12-20,ee1481a,base,5_eco,+0.977,0.000,+0.123,0,0,
+009_route_layer_reserve (none),2026-12-20,ee1481a,base,5_eco,+1.076,0.000,+0.119,0,0,400218
+010_signoff_partial,2026-12-20,ee1481a,base,final (sign-off of slack electrical clocks),+1.108,0.000,+0.113,0,0,400218
+011_base_signoff_first,2026-12-20,05aaf28,base,final (full sign-off),+0.572,0.000,+0.122,0,19 (npc.2),378586
+012_portable_settings (routes on tracks),2026-12-20,ca6e7f6,base,5_eco,+0.324,0.000,+0.102,0,0,
+012_portable_settings (routes off tracks),2026-12-20,ca6e7f6,base,5_route,-1.913,,+0.127,0,0,
+013_base_signoff_configured,2026-12-20,2da4235,base,final (full sign-off with the proposed settings),+0.561,0.000,+0.110,0,0,380027
+014_read_buffers_and_route_repair (repair at global route),2026-12-20,8618abf,base,5_route (stopped on congestion),,,,419 edges,,
+014_read_buffers_and_route_repair (read buffers kept),2026-12-20,8618abf,base,5_eco,+1.293,0.000,+0.103,0,0,
+015_tie_nets,2026-12-20,8618abf,base,final (full sign-off stopped in drc and lvs),,,,0,,
+016_base_signoff,2026-12-20,d1bfbde,base,final (full sign-off),+1.174,0.000,+0.116,0,0,380643
