@@ -16,7 +16,8 @@ SIGNOFF     ?= signoff
 PYTHON      ?= python3
 SIGNOFF_OUT  = build/signoff
 
-.PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short
+.PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short \
+        signoff-scripts check_final picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -55,13 +56,31 @@ function:
 early: $(DESIGN_DIR)/base/3_place.def
 	$(SIGNOFF) run signoff/spc.toml --early $< --out $(SIGNOFF_OUT)/early
 
-signoff: signoff-base signoff-short
+# Both outlines from the frozen netlist to GDS, the sign-off command on each,
+# then the project's own checks of the final layouts: the floorplan targets,
+# the pin comparison, the scan shift simulation and the four-state check.
+signoff: signoff-base signoff-short signoff-scripts
 
-signoff-base:
+signoff-base: $(DESIGN_DIR)/base/final.gds
 	$(SIGNOFF) run signoff/spc.toml --out $(SIGNOFF_OUT)/spc
 
-signoff-short:
+signoff-short: $(DESIGN_DIR)/short/final.gds
 	$(SIGNOFF) run signoff/spc_short.toml --out $(SIGNOFF_OUT)/spc_short
+
+signoff-scripts: compare_pins xcheck
+	$(MAKE) check_final OUTLINE=base
+	$(MAKE) check_final OUTLINE=short
+	$(MAKE) scan-sim OUTLINE=base SCAN_DB=$(DESIGN_DIR)/base/6_final.odb
+	$(MAKE) scan-sim OUTLINE=short SCAN_DB=$(DESIGN_DIR)/short/6_final.odb
+
+# The floorplan targets on the final layout of one outline
+check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl
+	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(OUTLINE) PLACED_DEF=$< \
+	  CHECK_REPORT=$(RUN_DIR)/reports/final_check.txt \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/final_check.log 2>&1 \
+	  || { cat $(RUN_DIR)/reports/final_check.txt; exit 1; }
+	cat $(RUN_DIR)/reports/final_check.txt
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -178,12 +178,18 @@ set mux_test [$clock_mux findITerm A1]
 set mux_test_net [$mux_test getNet]
 $mux_test disconnect
 
+# The mux stays one cell. The tree builder copied it once in the shorter
+# outline while its clk input was off, and the copies never got that input,
+# so part of the control-port domain had no clock in scan shift.
+set_dont_touch [get_cells u_axi_clock_mux.u_cell]
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $root_cell -apply_ndr none \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+unset_dont_touch [get_cells u_axi_clock_mux.u_cell]
 $mux_test connect $mux_test_net
 report_cts -out_file $run_dir/reports/4_cts_tree.rpt
 
@@ -220,6 +226,7 @@ while {$gap > 0 && [llength $delays] < 20} {
   set gap $new_gap
 }
 if {[llength $delays] > 0} { set_dont_touch [get_cells $delays] }
+set_dont_touch [get_cells u_axi_clock_mux.u_cell]
 puts [format "tree balance: %d buffers below the AXI clock mux, mean arrival at the slow corner %.3f ns (clk), %.3f ns (s_axi_aclk)" \
   [llength $delays] $core_mean [mean_clock_arrival s_axi_aclk slow]]
 
