@@ -428,22 +428,30 @@ result "flow signal layer ranges (of [llength $layer_settings])" \
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is followed from its scan input through the scan data pins and
-# flop outputs, past buffers, to its scan output.
-proc next_stage {net {depth 0}} {
+# flop outputs, past buffers and inverters, to its scan output. Repair may
+# split a scan net with an inverter pair, so the inversions between two
+# stages are counted and must be even.
+proc next_stage {net {depth 0} {inversions 0}} {
+  if {$net eq "NULL"} { return {} }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst] $inversions] }
   }
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+    if {[string match scan_out* [$bterm getName]]} { return [list port $bterm $inversions] }
   }
   if {$depth > 20} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A"
-        && [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
-      set found [next_stage [[$inst findITerm X] getNet] [expr {$depth + 1}]]
-      if {$found ne ""} { return $found }
+    if {[[$iterm getMTerm] getName] ne "A"} { continue }
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+      set found [next_stage [[$inst findITerm X] getNet] [expr {$depth + 1}] $inversions]
+    } elseif {[regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
+      set found [next_stage [[$inst findITerm Y] getNet] [expr {$depth + 1}] [expr {$inversions + 1}]]
+    } else {
+      continue
     }
+    if {$found ne ""} { return $found }
   }
   return {}
 }
@@ -460,7 +468,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set length 0
   set ending ""
   for {set step 0} {$step < 200000} {incr step} {
-    lassign [next_stage $net] kind object
+    lassign [next_stage $net] kind object inversions
+    if {$kind ne "" && $inversions % 2} {
+      lappend chain_faults "chain $index inverts before stage [expr {$length + 1}]"
+    }
     if {$kind eq "flop"} {
       incr length
       set net [[$object findITerm Q] getNet]
