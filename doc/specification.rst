@@ -513,3 +513,34 @@ whole block, on the tracks of the chip's straps. Straps that cross an SRAM
 connect to its met4 supply pins by via4. The met5 straps are the block's
 supply pins. Static drop is analyzed with feed points only at the west and
 east ends of every strap, with 6 mW for each SRAM, against 3% per rail.
+
+Clock Structure
+===============
+
+Each clock enters on the south edge at the south end of the west channel and
+drives a ``clkbuf_16`` root buffer in the first row above its pin. The core
+tree of ``clk`` reaches 4,717 sinks: the registers of the core domain, the
+clock gates and the clock pins of the seven SRAMs, which are sinks of the
+register tree like the flip-flops. The tree of the control-port domain starts
+at the test clock mux and reaches its 1,152 registers. Buffers are added
+below the mux until the mean register arrivals of the two clocks at the slow
+corner are closest, since every path between the domains is timed as a
+synchronous path. The mux is kept as one cell, so that in scan mode every
+control-port register is clocked from ``clk``.
+
+The figures of the base outline's tree stage are listed below (slow corner,
+placement wires).
+
+=============================================  ======================
+Item                                           Value
+=============================================  ======================
+Core tree latency                              2.81 to 2.96 ns
+Control-port tree latency below the mux        2.62 to 2.64 ns
+Mean register arrival, clk / s_axi_aclk        2.94 / 3.01 ns
+SRAM clock pins from the mean arrival          +0.01 to +0.08 ns
+=============================================  ======================
+
+Port registers are kept near the mean arrival, so that the port budgets,
+which count from the mean clock arrival, hold at both corners. The
+constraints are read again once the trees are built, and timing is then
+repaired at the slow and fast corners in both modes.
