@@ -20,3 +20,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 014_read_buffers_and_route_repair (read buffers kept),2026-12-20,8618abf,base,5_eco,+1.293,0.000,+0.103,0,0,
 015_tie_nets,2026-12-20,8618abf,base,final (full sign-off stopped in drc and lvs),,,,0,,
 016_base_signoff,2026-12-20,d1bfbde,base,final (full sign-off),+1.174,0.000,+0.116,0,0,380643
+017_signoff_both_outlines,2026-12-20,827d7ed,base,final (full sign-off: PASS),+0.615,0.000,+0.115,0,0,378465
+017_signoff_both_outlines,2026-12-20,827d7ed,short,final (full sign-off: frozen failed),+0.505,0.000,+0.104,0,0,377249

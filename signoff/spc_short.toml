@@ -19,9 +19,14 @@ gds   = "build/spc/short/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen netlist
 # ----------------------------------------------------------------------------
+# The ports are held to the frozen netlist here. Its logic is held by the
+# equivalence check, which proves the final netlist equal to the same
+# synthesized netlist in functional mode. A logic comparison here would count
+# every flip-flop that the scan swap turns into its scan twin, and every scan
+# connection, which is stitched by location in each outline.
 [frozen]
 start  = "build/spc/synth/spc.v"
-keep   = ["ports", "logic"]
+keep   = ["ports"]
 reason = "the shorter outline is a second implementation of the frozen netlist of the base outline"
 
 # ----------------------------------------------------------------------------
