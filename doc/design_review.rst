@@ -7,9 +7,8 @@ Samarium-SPC Design Review
 Result
 ======
 
-The plan was reviewed before design work began, by reviewers who had not
-written it and who had only the requirements and the plan. Each finding below
-was shown with a failing case. The plan was then corrected, and the
+The plan was reviewed before design work began, against the requirements
+and the plan alone. Each finding below was shown with a failing case. The plan was then corrected, and the
 specification holds the corrected rules. A second reading of the plan found
 cases S1 to S6, which are entered the same way.
 
