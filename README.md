@@ -21,14 +21,14 @@ for the SRAM paths.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | see Status | 017, 018 |
-| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.615 ns | +0.505 ns | 017 |
+| Sign-off verdict (`signoff run`) | SIGNOFF PASS | PASS | PASS | 017, 018 |
+| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.615 ns | +0.504 ns | 017, 018 |
 | Scan shift, setup slack at ss (40.0 ns) | slack >= 0 | +12.344 ns | +12.656 ns | 017 |
 | Hold slack, worst mode and corner (ff) | >= 0 | +0.115 ns | +0.104 ns | 017 |
 | Uncertainty setup / hold | 0.36 / 0.05 ns | in the SDC | in the SDC | 017 (sdc check) |
 | Port budgets (in 5.4, out 6.0, AXI 9.6 ns, test 40%) | met | met | met | 017 (slack, sdc) |
 | Clock slew at typical | <= 150 ps | 105 ps | 122 ps | 017 |
-| Static IR drop per rail, end-fed met5 straps, 6 mW per SRAM | <= 3% | 2.01% / 2.04% | 1.95% (worst rail) | 017 |
+| Static IR drop per rail (vccd1 / vssd1), end-fed met5 straps, 6 mW per SRAM | <= 3% | 2.01% / 2.04% | 1.87% / 1.95% | 017, 018 |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | 017 (routing) |
 | DRC / LVS / antennas / router violations | 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 017 |
 | Throughput (FIGURE line_cycles) | one line per 257 cycles | 257 | 257 | bench, 017 |
@@ -49,11 +49,11 @@ a report, a review or a failing test, recorded in `runs/`. The rotator depth
 is 20 iterations, the legal value nearest the planned size, and the planned
 size is corrected to about 25,300 cells (run 001).
 
-The base outline is signed off: its whole `signoff run` gives SIGNOFF PASS
-(run 017). The shorter outline passed every check of the same run but
-`frozen`, whose logic comparison counted the scan swap; its configuration now
-freezes the ports and leaves the logic to the equivalence check against the
-same synthesized netlist, and run 018 repeats its sign-off.
+Both outlines pass the sign-off command: the base outline's whole
+`signoff run` gives SIGNOFF PASS (run 017), and so does the shorter
+outline's (run 018), from the same frozen netlist. The shorter outline holds
+its ports to that netlist, and the equivalence check proves its logic equal
+to it.
 
 Neither outline is signed off as a whole, because the project's own checks
 of the final layouts leave these items open (`signoff/pending`):
