@@ -76,7 +76,7 @@ signoff-scripts: compare_pins xcheck
 # The floorplan targets on the final layout of one outline
 check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl
 	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
-	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(OUTLINE) PLACED_DEF=$< \
+	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(OUTLINE) PLACED_DEF=$< CHECK_STAGE=final \
 	  CHECK_REPORT=$(RUN_DIR)/reports/final_check.txt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/final_check.log 2>&1 \
 	  || { cat $(RUN_DIR)/reports/final_check.txt; exit 1; }

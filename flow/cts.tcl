@@ -150,6 +150,12 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $read_buffers] > 0} { set_dont_touch [get_cells $read_buffers] }
+
+# They also keep their places, since legalization around the port and tie
+# cells pushed a few of them past 50 um from their pins.
+foreach name $read_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 puts "read buffers kept: [llength $read_buffers]"
 
 # ----------------------------------------------------------------------------

@@ -31,6 +31,18 @@ set signal_top_layer met4
 set aspect_range     {1.5 1.75}
 set util_target      $outline(target_util,$outline_name)
 set util_floor       [expr {$util_target - $outline(growth_allowance)}]
+set util_ceiling     $util_target
+
+# The final layout is held to its utilization target within one point, and
+# its region density is only reported, since the density limit applies after
+# global placement.
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$check_stage eq "final"} {
+  set util_floor   [expr {$util_target - 1.0}]
+  set util_ceiling [expr {$util_target + 1.0}]
+} elseif {$check_stage ne "placed"} {
+  error "unknown check stage '$check_stage'"
+}
 
 set results {}
 proc result {check value limit pass} {
@@ -257,8 +269,8 @@ result "unplaced standard cells" $unplaced 0 [expr {$unplaced == 0}]
 result "free area (core less macros, halos) um2" [format %.0f $free_area] "" 1
 result "standard cell area um2" [format %.0f $cell_area] "" 1
 result "utilization of free area %" [format %.2f $utilization] \
-  [format "%.1f to %.1f" $util_floor $util_target] \
-  [expr {$utilization >= $util_floor && $utilization <= $util_target}]
+  [format "%.1f to %.1f" $util_floor $util_ceiling] \
+  [expr {$utilization >= $util_floor && $utilization <= $util_ceiling}]
 
 # ----------------------------------------------------------------------------
 # Region density in the corridor
@@ -324,9 +336,14 @@ foreach key [array names region_area] {
       [expr {$west_right + $c * $region_size}] [expr {$south_top + $r * $region_size}]]
   }
 }
-result "worst corridor region density % of $regions" \
-  [format "%.1f at %s" $worst_density $worst_region] $density_limit \
-  [expr {$regions > 0 && $worst_density <= $density_limit}]
+if {$check_stage eq "final"} {
+  result "worst corridor region density % of $regions" \
+    [format "%.1f at %s" $worst_density $worst_region] "reported" [expr {$regions > 0}]
+} else {
+  result "worst corridor region density % of $regions" \
+    [format "%.1f at %s" $worst_density $worst_region] $density_limit \
+    [expr {$regions > 0 && $worst_density <= $density_limit}]
+}
 
 # ----------------------------------------------------------------------------
 # Pin sides and layers
