@@ -99,11 +99,13 @@ Bit    Name        Access  Set when
 2      SATURATED   W1C     A merge sum saturates
 3      STRAY       W1C     A pixel beat arrives outside a line
 8      CORE_RESET  RO      The core is in reset (as seen by the control port)
-9      ACTIVE      RO      A group is being processed
+9      ACTIVE      RO      The current group was enabled at its first header
+                               (cleared by a core reset or an ignored group)
 =====  ==========  ======  ==================================================
 
-A write of one to a sticky bit clears it. When an event sets a bit in the
-same core cycle as the clear, the bit stays set.
+A write of one to a sticky bit clears it in the first core cycle of the
+control-port cycle that writes it. When an event sets a bit in that core cycle
+or later, the bit stays set.
 
 Requests That Meet
 ==================
@@ -128,6 +130,9 @@ TABLE write and TABLE read, same cycle          Write first
 TABLE access while the core is in reset         SLVERR, no effect, read data zero
 TABLE access pending when the core reset        SLVERR; an interrupted write may or
 asserts                                         may not have been applied
+TABLE access in the first cycle after a core    OKAY and applied, or SLVERR and not
+reset ends                                      applied, as the control port sees the
+                                                release one or two of its edges later
 Control-port reset with a TABLE access pending  The access is abandoned with no
                                                 response, as for any transfer
 STATUS clear and an event on that bit, same     Bit stays set
