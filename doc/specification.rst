@@ -534,10 +534,10 @@ placement wires).
 =============================================  ======================
 Item                                           Value
 =============================================  ======================
-Core tree latency                              2.81 to 2.96 ns
+Core tree latency                              2.81 to 2.97 ns
 Control-port tree latency below the mux        2.62 to 2.64 ns
-Mean register arrival, clk / s_axi_aclk        2.94 / 3.01 ns
-SRAM clock pins from the mean arrival          +0.01 to +0.08 ns
+Mean register arrival, clk / s_axi_aclk        2.93 / 3.01 ns
+SRAM clock pins from the mean arrival          0.00 to +0.08 ns
 =============================================  ======================
 
 Port registers are kept near the mean arrival, so that the port budgets,

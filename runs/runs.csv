@@ -23,3 +23,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 017_signoff_both_outlines,2026-12-20,827d7ed,base,final (full sign-off: PASS),+0.615,0.000,+0.115,0,0,378465
 017_signoff_both_outlines,2026-12-20,827d7ed,short,final (full sign-off: frozen failed),+0.505,0.000,+0.104,0,0,377249
 018_signoff_short_frozen_ports,2026-12-20,6f285c7,short,final (full sign-off: PASS),+0.504,0.000,+0.104,0,0,377249
+019_signoff_read_buffers_fixed,2026-12-20,4c53930,base,final (full sign-off: PASS),+0.556,0.000,+0.112,0,0,377719
+019_signoff_read_buffers_fixed,2026-12-20,4c53930,short,final (full sign-off: PASS),+0.631,0.000,+0.104,0,0,393066

@@ -21,26 +21,29 @@ for the SRAM paths.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Sign-off verdict (`signoff run`) | SIGNOFF PASS | PASS | PASS | 017, 018 |
-| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.615 ns | +0.504 ns | 017, 018 |
-| Scan shift, setup slack at ss (40.0 ns) | slack >= 0 | +12.344 ns | +12.656 ns | 017 |
-| Hold slack, worst mode and corner (ff) | >= 0 | +0.115 ns | +0.104 ns | 017 |
-| Uncertainty setup / hold | 0.36 / 0.05 ns | in the SDC | in the SDC | 017 (sdc check) |
-| Port budgets (in 5.4, out 6.0, AXI 9.6 ns, test 40%) | met | met | met | 017 (slack, sdc) |
-| Clock slew at typical | <= 150 ps | 105 ps | 122 ps | 017 |
-| Static IR drop per rail (vccd1 / vssd1), end-fed met5 straps, 6 mW per SRAM | <= 3% | 2.01% / 2.04% | 1.87% / 1.95% | 017, 018 |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | 017 (routing) |
-| DRC / LVS / antennas / router violations | 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 017 |
-| Throughput (FIGURE line_cycles) | one line per 257 cycles | 257 | 257 | bench, 017 |
-| Latency (FIGURE latency_cycles) | <= 274 cycles | 267 | 267 | bench, 017 |
+| Sign-off verdict (`signoff run`) | SIGNOFF PASS | PASS | PASS | 019 |
+| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.556 ns | +0.631 ns | 019 |
+| Scan shift at 40.0 ns, setup slack at ss | slack >= 0 | +11.854 ns | +12.467 ns | 019 |
+| Hold slack, worst mode and corner (ff) | >= 0 | +0.112 ns | +0.104 ns | 019 |
+| TNS, every mode and corner | 0 | 0 | 0 | 019 |
+| Uncertainty setup / hold, 5% OCV | 0.36 / 0.05 ns | in the SDC | in the SDC | 019 (sdc check) |
+| Port budgets (in 5.4, out 6.0, AXI 9.6 ns, test 40%) | met | met | met | 019 (slack, sdc) |
+| Clock slew at typical | <= 150 ps | 107 ps | 127 ps | 019 |
+| Static IR drop, vccd1 / vssd1, end-fed met5 straps, 6 mW per SRAM | <= 3% | 1.95% / 1.98% | 2.02% / 2.07% | 019 |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | 019 (routing) |
+| DRC / LVS / antennas / router violations | 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 019 |
+| Throughput (FIGURE line_cycles) | one line per 257 cycles | 257 | 257 | bench, 019 |
+| Latency (FIGURE latency_cycles) | <= 274 cycles | 267 | 267 | bench, 019 |
 | Outline aspect ratio | about 1.6:1 | 1.57 | 1.64 | check_final |
-| Utilization of the free area, final layout | 42% / 48% | 40.30% (open) | 45.91% (open) | check_final, 017 |
+| Utilization of the free area, final layout | 42% / 48% | 40.23% (open) | 47.77% | check_final, 019 |
+| SRAM read pins buffered within 50 um | every pin | 224 of 224 | 224 of 224 | check_final, 019 |
 | Pins of the shorter outline against the base | equal, north moved down | | pass (260 pins) | compare_pins |
-| Coverage, lines and branches | >= 90% | pass | pass | 017 |
-| Mutants caught | 85% / 70% | pass (1 survivor) | pass | 017 |
+| Scan shift through eight chains, final layout | pass | pass | pass | scan-sim, 019 |
+| Coverage, lines and branches | >= 90% | pass | pass | 019 |
+| Mutants caught | 85% / 70% | pass (1 survivor) | pass | 019 |
 | Cells (synthesized) | about 36,000 planned, ceiling 72,000 | 25,270 | same netlist | 001 |
-| Power on the workload | reported | 129.7 mW | 129.6 mW | 017 |
-| Die | | 2204.78 x 1406.24 um | 2204.78 x 1349.12 um | 017 |
+| Power on the workload | reported | 129.6 mW | 131.5 mW | 019 |
+| Die | | 2204.78 x 1406.24 um | 2204.78 x 1349.12 um | 019 |
 
 ## Status
 
@@ -49,22 +52,17 @@ a report, a review or a failing test, recorded in `runs/`. The rotator depth
 is 20 iterations, the legal value nearest the planned size, and the planned
 size is corrected to about 25,300 cells (run 001).
 
-Both outlines pass the sign-off command: the base outline's whole
-`signoff run` gives SIGNOFF PASS (run 017), and so does the shorter
-outline's (run 018), from the same frozen netlist. The shorter outline holds
+Both outlines pass the sign-off command from the same frozen netlist: each
+whole `signoff run` gives SIGNOFF PASS (run 019). The shorter outline holds
 its ports to that netlist, and the equivalence check proves its logic equal
 to it.
 
-Neither outline is signed off as a whole, because the project's own checks
-of the final layouts leave these items open (`signoff/pending`):
-
-- Utilization of the free area is 40.30% (base) and 45.91% (shorter) against
-  42% and 48%. The shorter outline's west column needs 83.18 um of gaps
-  (runs 002 and 003), which sets its height and, through the one-eighth
-  strip, the base height.
-- Two read pins in each outline have their first load 53 and 55 um away
-  against the plan's 50 um. Their loads stay within the SRAM's 27.56 fF pin
-  limit, which the sign-off electrical check passes.
+The design is not signed off as a whole, because one of the project's own
+checks of the final layouts stays open (`signoff/pending`): utilization of
+the free area is 40.23% in the base outline against 42%. The shorter
+outline's west column needs 83.18 um of gaps (runs 002 and 003), which sets
+its height and, through the one-eighth strip, the base height. The shorter
+outline reaches 47.77% against 48%.
 
 One mutant survives in `spc_reorder` (the pixel beat in the read-schedule
 start): the schedule it starts belongs to a broken line, which writes
