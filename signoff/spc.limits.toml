@@ -110,3 +110,7 @@ max    = 257
 [[goal]]                           # first merged pixel after the final pass starts
 figure = "bench_max_latency_cycles"
 max    = 274
+
+[[goal]]                           # outline about 1.6:1 at 42% utilization
+figure = "die_area_um2"
+max    = 3060000
