@@ -9,32 +9,7 @@ source $flow_dir/setup.tcl
 
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Modes and corners
-# ----------------------------------------------------------------------------
-read_liberty $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set sram_library  [get_name [get_libs *${sram_master}*]]
-set corner_libraries {
-  slow sky130_fd_sc_hd__ss_100C_1v60
-  fast sky130_fd_sc_hd__ff_n40C_1v95
-}
-set mode_constraints [list func $::env(SDC) shift $::env(SHIFT_SDC)]
-foreach {mode sdc} $mode_constraints {
-  set_mode $mode
-  set ::env(SDC) $sdc
-  source $flow_dir/read_constraints.tcl
-  foreach {corner library} $corner_libraries {
-    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
-    define_scene $scene -mode $mode -liberty [list $library $sram_library]
-  }
-}
-set_mode func
-set_propagated_clock [all_clocks]
-
-# Tie cells keep a free site on each side and and2_0 stays out, for the kit's
-# npc.2 rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_dont_use [get_lib_cells sky130_fd_sc_hd__and2_0]
+source $flow_dir/scenes.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
