@@ -31,11 +31,13 @@ set_timing_derate -late  1.05 -net_delay
 # are scaled by the standard cells' own ratio between corners: 2.16 from
 # typical to ss_100C_1v60 and 0.57 to ff_n40C_1v95 (scripts/corner_ratio.tcl,
 # the slowest and fastest of 23 cells in a fanout-of-four chain). The other
-# side of each corner keeps a 10% margin. Hold checks are scaled by 1.10 at
-# every corner. The macro's hold values are negative, so this relaxes them by
-# under 6 ps, which the hold uncertainty covers. Without a named corner both
-# extremes of the delay apply, so a session that loads the slow and fast
-# views together takes the worse one at each.
+# side of each corner keeps a 10% margin. Every hold value of the view is
+# negative (-0.056 ns), so a hold derate above 1 would make the check easier.
+# Hold checks therefore keep the typical value at the slow and typical
+# corners and take the fast ratio at the fast corner, which brings them
+# nearer zero. Without a named corner both extremes of the delay apply, so a
+# session that loads the slow and fast views together takes the worse one at
+# each.
 if {[info exists SIGNOFF_ROLE]} {
     set corner_role $SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -44,16 +46,16 @@ if {[info exists SIGNOFF_ROLE]} {
     set corner_role ""
 }
 switch -- $corner_role {
-    slow    { set sram_early 0.90; set sram_late 2.16 }
-    typical { set sram_early 0.90; set sram_late 1.10 }
-    fast    { set sram_early 0.57; set sram_late 1.10 }
-    ""      { set sram_early 0.57; set sram_late 2.16 }
+    slow    { set sram_early 0.90; set sram_late 2.16; set sram_hold 1.00 }
+    typical { set sram_early 0.90; set sram_late 1.10; set sram_hold 1.00 }
+    fast    { set sram_early 0.57; set sram_late 1.10; set sram_hold 0.57 }
+    ""      { set sram_early 0.57; set sram_late 2.16; set sram_hold 0.57 }
     default { error "unknown corner role '$corner_role'" }
 }
 set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early $sram_early -cell_delay $sram
 set_timing_derate -late  $sram_late  -cell_delay $sram
-set_timing_derate -early 1.10        -cell_check $sram
+set_timing_derate -early $sram_hold  -cell_check $sram
 set_timing_derate -late  $sram_late  -cell_check $sram
 
 # ----------------------------------------------------------------------------
