@@ -25,7 +25,14 @@ set west_macros {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} { lappend west_macros [list [[$inst getBBox] xMin] $inst] }
 }
-set west_x [lindex [lsort -integer -index 0 $west_macros] 0 0]
+set columns [lsort -integer -unique [lmap entry $west_macros {lindex $entry 0}]]
+set west_x [lindex $columns 0]
+set centre_x [lindex $columns 1]
+set east_x [lindex $columns 2]
+foreach entry $west_macros {
+  lassign $entry x inst
+  if {$x == $centre_x} { set centre_right [expr {[[$inst getBBox] xMax] / $dbu}] }
+}
 set faces {}
 foreach entry $west_macros {
   lassign $entry x inst
@@ -44,6 +51,10 @@ lappend regions west_strip [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin
   [expr {$west_x / $dbu}] [expr {[$core yMax] / $dbu}]]
 lappend regions west_column [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
   $west_right [expr {[$core yMax] / $dbu}]]
+lappend regions west_channel [list [expr {$west_right - 10.0}] [expr {[$core yMin] / $dbu}] \
+  [expr {$centre_x / $dbu}] [expr {[$core yMax] / $dbu}]]
+lappend regions east_channel [list $centre_right [expr {[$core yMin] / $dbu}] \
+  [expr {$east_x / $dbu}] [expr {[$core yMax] / $dbu}]]
 lappend regions whole_die [list -1e9 -1e9 1e9 1e9]
 
 foreach {name box} $regions {
@@ -127,5 +138,5 @@ foreach entry $loads {
 }
 close $report
 set channel [open $run_dir/reports/4_trial_route.txt]
-puts [join [lrange [split [read $channel] \n] 0 23] \n]
+puts [join [lrange [split [read $channel] \n] 0 25] \n]
 close $channel
