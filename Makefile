@@ -17,7 +17,7 @@ PYTHON      ?= python3
 SIGNOFF_OUT  = build/signoff
 
 .PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short \
-        signoff-scripts check_final picture
+        signoff-scripts check_final picture integration-figures integration-figures-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -72,15 +72,72 @@ signoff-scripts: compare_pins xcheck
 	$(MAKE) check_final OUTLINE=short
 	$(MAKE) scan-sim OUTLINE=base SCAN_DB=$(DESIGN_DIR)/base/6_final.odb
 	$(MAKE) scan-sim OUTLINE=short SCAN_DB=$(DESIGN_DIR)/short/6_final.odb
+	$(MAKE) integration-figures OUTLINE=base
+	$(MAKE) integration-figures OUTLINE=short
+	$(MAKE) integration-figures-bad
 
 # The floorplan targets on the final layout of one outline
-check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl
+check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl scripts/scan_trace.tcl
 	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
 	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(OUTLINE) PLACED_DEF=$< CHECK_STAGE=final \
 	  CHECK_REPORT=$(RUN_DIR)/reports/final_check.txt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/final_check.log 2>&1 \
 	  || { cat $(RUN_DIR)/reports/final_check.txt; exit 1; }
 	cat $(RUN_DIR)/reports/final_check.txt
+
+# ----------------------------------------------------------------------------
+# Integration figures
+# ----------------------------------------------------------------------------
+# Clock insertion delays of one outline at three corners, each corner in a
+# session of its own with the parasitics that sign-off extracted from the
+# final layout. Then the outline, supply straps, pins and scan chains of the
+# final database, and for the shorter outline its final pins against the
+# base outline's. The layouts are not prerequisites, so that these targets
+# measure finished layouts and never start the flow. A missing file fails.
+SIGNOFF_NAME_base      = spc
+SIGNOFF_NAME_short     = spc_short
+PARASITICS_DIR        ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(OUTLINE))/parasitics
+CORNER_LIBRARY_slow    = ss_100C_1v60
+CORNER_LIBRARY_typical = tt_025C_1v80
+CORNER_LIBRARY_fast    = ff_n40C_1v95
+INTEGRATION_CORNERS   := slow typical fast
+INTEGRATION_SCRIPTS   := scripts/clock_insertion.tcl scripts/clock_table.tcl \
+                         scripts/layout_summary.tcl scripts/scan_trace.tcl scripts/compare_pins.tcl
+
+define clock_corner
+	FINAL_DB=$(RUN_DIR)/6_final.odb CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) \
+	  SPEF=$(PARASITICS_DIR)/$(CORNER_LIBRARY_$(1)).spef \
+	  CLOCK_REPORT=$(RUN_DIR)/reports/clock_insertion_$(1).txt \
+	  $(PNR_RUN) scripts/clock_insertion.tcl > $(RUN_DIR)/logs/clock_insertion_$(1).log 2>&1 \
+	  || { grep -E '^Error' $(RUN_DIR)/logs/clock_insertion_$(1).log || tail -5 $(RUN_DIR)/logs/clock_insertion_$(1).log; exit 1; }
+
+endef
+
+integration-figures: $(INTEGRATION_SCRIPTS)
+	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	rm -f $(RUN_DIR)/reports/clock_insertion*.txt $(RUN_DIR)/reports/layout_summary.txt
+	$(foreach corner,$(INTEGRATION_CORNERS),$(call clock_corner,$(corner)))
+	$(TCLSH) scripts/clock_table.tcl $(OUTLINE) \
+	  $(foreach corner,$(INTEGRATION_CORNERS),$(RUN_DIR)/reports/clock_insertion_$(corner).txt) \
+	  > $(RUN_DIR)/reports/clock_insertion.txt || { rm -f $(RUN_DIR)/reports/clock_insertion.txt; exit 1; }
+	cat $(RUN_DIR)/reports/clock_insertion.txt
+	LAYOUT=$(RUN_DIR)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) SUMMARY_REPORT=$(RUN_DIR)/reports/layout_summary.txt \
+	  $(PNR_RUN) scripts/layout_summary.tcl > $(RUN_DIR)/logs/layout_summary.log 2>&1 \
+	  || { tail -20 $(RUN_DIR)/logs/layout_summary.log; exit 1; }
+	cat $(RUN_DIR)/reports/layout_summary.txt
+	if [ "$(OUTLINE)" = short ]; then \
+	  $(TCLSH) scripts/compare_pins.tcl $(DESIGN_DIR)/base/final.def $(DESIGN_DIR)/short/final.def \
+	    > $(RUN_DIR)/reports/pin_comparison_final.txt \
+	    || { cat $(RUN_DIR)/reports/pin_comparison_final.txt; exit 1; }; \
+	  cat $(RUN_DIR)/reports/pin_comparison_final.txt; \
+	fi
+
+# The clock figures must fail on a missing file, on another outline's
+# parasitics and on a corner report with a line that does not parse, and the
+# summary on a final DEF with one scan output cut off its chain.
+integration-figures-bad: $(INTEGRATION_SCRIPTS)
+	PNR_RUN='$(PNR_RUN)' TCLSH=$(TCLSH) BUILD=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  bash tests/integration_figures_bad.sh
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -11,63 +11,265 @@ Samarium-SPC is delivered as a hard block, ``spc``, in two outlines built
 from one frozen netlist. The base outline is the default. The shorter outline
 gives up a full-width strip along the north edge for the autofocus block and
 is used only if that feature is approved for the tapeout. Both outlines have
-the same west, east and south pins at the same positions, and the same north
-pins in the same order and x positions, moved down with the edge.
+the same ports, and all but the north ones stand at the same positions in
+both.
 
 The hand-off views of each outline are listed below. They are rebuilt by
-``make handoff`` and are not kept in the repository.
+``make handoff OUTLINE=base`` (or ``short``) and are not kept in the
+repository.
 
-=====================  ==============================================
+=====================  ==================================================
 View                   File
-=====================  ==============================================
+=====================  ==================================================
 Layout                 ``build/handoff/OUTLINE/spc.gds``
 Abstract               ``build/handoff/OUTLINE/spc.lef``
 Timing                 ``build/handoff/OUTLINE/spc_CORNER.lib``
 Netlist                ``build/handoff/OUTLINE/spc.v``
 Parasitics             ``build/handoff/OUTLINE/spc_CORNER.spef``
-Constraints            ``constraints/spc_func.sdc``, ``spc_shift.sdc``
-=====================  ==============================================
+Constraints            ``build/handoff/OUTLINE/sdc/`` (func, shift, common)
+=====================  ==================================================
+
+The layout figures in these notes are measured on the final layouts by
+``make integration-figures OUTLINE=base`` (or ``short``), which writes its
+tables to ``build/spc/OUTLINE/reports/``. Each figure names the run whose
+layout it was measured on.
+
+Outlines
+========
+
+Both outlines are rectangles whose origin is the south-west corner of the
+die. The core is inset by 10.12 um on the west and east and by 8.16 um on the
+south and north. Their sizes are given below (run 019).
+
+=======================  =======================  =======================
+Item                     Base                     Shorter
+=======================  =======================  =======================
+Die (um)                 2204.78 x 1406.24        2204.78 x 1349.12
+Core (um)                2184.54 x 1389.92        2184.54 x 1332.80
+Core origin (um)         (10.12, 8.16)            (10.12, 8.16)
+Die area (um2)           3,100,450                2,974,513
+=======================  =======================  =======================
+
+The shorter outline is the base outline less a north strip of 21 rows
+(57.12 um) across the full width. The macros and cells of the north part of
+the block move down with the edge, so the shorter outline is a separate
+layout and not a cut of the base one.
+
+Signal pins
+-----------
+
+The signal pins are listed below by edge. A position is the range of pin
+centres along the edge, from the die origin.
+
+=====  =====  =====  ======================  =========================================
+Edge   Pins   Layer  Centres (um)            Ports
+=====  =====  =====  ======================  =========================================
+West   66     met3   y 587.18 to 763.98      ``in_valid``, ``in_header``, ``in_data``
+East   66     met3   y 583.78 to 760.58      ``out_valid``, ``out_header``,
+                                             ``out_data``
+South  22     met2   x 744.05 to 782.69      Clocks, resets, ``scan_*``
+North  106    met2   x 686.55 to 783.15      ``s_axi_*`` except the clock and reset
+=====  =====  =====  ======================  =========================================
+
+The west, east and south pins have the same layer, shape and position in
+both outlines. The north pins keep their layer, shape, order and x position
+and stand 57.12 um lower in the shorter outline, at the die edge in each
+case. Their shapes reach from y 1405.75 to 1406.24 um in the base outline and
+from y 1348.63 to 1349.12 um in the shorter outline. The final layouts of
+run 019 were compared pin by pin, and all 260 signal pins follow these rules.
+The control port's wiring at chip level must therefore end 57.12 um lower
+when the shorter outline is used, and the other signal wiring needs no
+change.
 
 Clocks and Resets
 =================
 
-``s_axi_aclk`` must be made at half the rate of ``clk`` from the same source,
-with its rising edges on alternate rising edges of ``clk``. The block times
-every path between the two clocks as a synchronous path, so the chip's clock
-trees must keep the two arrivals at the block pins within the skew that the
-block's constraints assume (the insertion delays are given with the timing
-views). The block has no synchronizer on data between the domains.
+Clock relation
+--------------
+
+``clk`` runs at 12.0 ns and ``s_axi_aclk`` at 24.0 ns. The chip must make
+``s_axi_aclk`` at half the rate of ``clk`` from the same source, with its
+rising edges on alternate rising edges of ``clk``. The block times every
+path between the two clocks as a synchronous path and has no synchronizer on
+data between the domains. The clock uncertainty of 0.36 ns (setup) and
+0.05 ns (hold) is the only margin on those paths.
+
+The constraints place the rising edges of both clocks at time zero at the
+block's clock pins, so the chip must deliver the two pins with their rising
+edges together. The two trees inside the block then reach their registers at
+different mean times. That difference is the skew between the clocks that
+the block's constraints assume, and it is already part of the block's own
+timing. Any skew between the pins adds to it.
+
+Insertion delays
+----------------
+
+The insertion delay is measured from the clock pin to the clock input of
+each sink on the final layout, one corner at a time, with the parasitics
+that sign-off extracted from that layout at the same corner. Each value lies
+midway between the early and late arrival, which the 5% derates place on
+either side of it. The sinks are the registers, the clock inputs of the
+clock gates and the clock pins of the seven SRAMs.
+
+The insertion delays of the base outline are given below, as minimum, mean
+and maximum in ns (run 019).
+
+================================  =====  ======================  ======================  ======================
+Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
+================================  =====  ======================  ======================  ======================
+``clk``, registers                4,703  2.990 / 3.034 / 3.119   1.671 / 1.697 / 1.762   1.104 / 1.127 / 1.178
+``clk``, clock gates              19     1.284 / 2.129 / 2.469   0.737 / 1.198 / 1.384   0.490 / 0.792 / 0.913
+``clk``, SRAM clock pins          14     3.010 / 3.052 / 3.134   1.691 / 1.719 / 1.764   1.123 / 1.142 / 1.174
+``s_axi_aclk``, registers         1,152  3.107 / 3.130 / 3.178   1.716 / 1.728 / 1.752   1.148 / 1.156 / 1.171
+Skew, mean register arrival              +0.096                  +0.031                  +0.029
+of ``s_axi_aclk`` less ``clk``
+================================  =====  ======================  ======================  ======================
+
+The insertion delays of the shorter outline are given below in the same
+form (run 019).
+
+================================  =====  ======================  ======================  ======================
+Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
+================================  =====  ======================  ======================  ======================
+``clk``, registers                4,703  3.653 / 3.725 / 3.986   2.037 / 2.092 / 2.237   1.352 / 1.393 / 1.475
+``clk``, clock gates              19     1.674 / 2.889 / 3.286   0.955 / 1.622 / 1.842   0.635 / 1.072 / 1.218
+``clk``, SRAM clock pins          14     3.559 / 3.861 / 4.023   2.026 / 2.167 / 2.241   1.351 / 1.430 / 1.470
+``s_axi_aclk``, registers         1,152  3.831 / 3.879 / 4.017   2.107 / 2.137 / 2.197   1.397 / 1.419 / 1.443
+Skew, mean register arrival              +0.153                  +0.045                  +0.026
+of ``s_axi_aclk`` less ``clk``
+================================  =====  ======================  ======================  ======================
+
+The mean register arrivals agree with those of the sign-off timing within
+3 ps. The clock gates stand early in the core tree, ahead of the registers
+that they gate, so their clock inputs are reached first. In functional mode
+``s_axi_aclk`` reaches no clock gate and no SRAM.
+
+Balancing the chip's trees
+--------------------------
+
+The port budgets of section 4 count from the mean register arrival of each
+clock. At chip level each clock pin of the block should therefore be treated
+as one sink with an insertion delay equal to the mean register arrival of
+its clock at the corner being balanced. Because both pins must switch
+together, the chip's tree should balance the two pins on the mean arrival of
+``clk``. The registers of the control-port master should then receive their
+edge later than those of the stream neighbours by the skew in the tables.
+
+Resets
+------
 
 ``rst_n`` and ``s_axi_aresetn`` are asynchronous and active low. Each may be
-asserted alone. The specification, section "Clocks and Resets", gives what a
-reset of one domain alone does.
+asserted alone. The Samarium-SPC Specification, section 9 (Clocks and
+Resets), gives what a reset of one domain alone does. In functional mode each
+reset pin reaches only the reset synchronizers, within 6.0 ns of the pin,
+and has no hold requirement.
 
-Streams
-=======
+Port Budgets
+============
+
+Each budget is set at the block's pins and counts from the rising edge of
+the port's clock at that clock's mean register arrival. An external maximum
+is the time that the chip uses outside the block. The block then has the
+rest of the clock period, and within it must also cover the setup
+uncertainty of 0.36 ns and a late derate of 5% on its own cells and wires.
+The minimum delays are 0.0 ns throughout. A neighbour's output must not
+change before the clock edge, and a receiver of the block's outputs must
+need no hold time after it.
+
+The budgets in functional mode are listed below.
+
+====================  =====================================  ===========  ========  =======  ================
+Interface             Ports                                  Clock        External  Block    Block less
+                                                                          (ns)      (ns)     uncertainty (ns)
+====================  =====================================  ===========  ========  =======  ================
+Input stream, west    ``in_valid``, ``in_header``,           ``clk``      5.4       6.6      6.24
+                      ``in_data``
+Output stream, east   ``out_valid``, ``out_header``,         ``clk``      6.0       6.0      5.64
+                      ``out_data``
+Control port inputs   ``s_axi_awvalid``, ``s_axi_awaddr``,   s_axi_aclk   9.6       14.4     14.04
+                      ``s_axi_wvalid``, ``s_axi_wdata``,
+                      ``s_axi_wstrb``, ``s_axi_bready``,
+                      ``s_axi_arvalid``, ``s_axi_araddr``,
+                      ``s_axi_rready``
+Control port outputs  ``s_axi_awready``, ``s_axi_wready``,   s_axi_aclk   9.6       14.4     14.04
+                      ``s_axi_bvalid``, ``s_axi_bresp``,
+                      ``s_axi_arready``, ``s_axi_rvalid``,
+                      ``s_axi_rdata``, ``s_axi_rresp``
+Test                  ``scan_en``, ``scan_mode``,            ``clk``      4.8       7.2      6.84
+                      ``scan_in``, ``scan_out``
+====================  =====================================  ===========  ========  =======  ================
 
 The input stream comes from the FFT block, which abuts the west edge. Its
-outputs must arrive within 5.4 ns of the clock at the block's registers. The
-output stream goes to the image writer across a channel, with 6.0 ns left for
-the channel and the writer's input, and a load of at most 25 fF per pin. The
-image writer counts lines and has no handshake. A broken final-pass line
+outputs must reach the block's west pins within 5.4 ns of the clock edge,
+which leaves the block 6.6 ns from its pins to its registers. The output
+stream goes to the image writer across a channel. The block's outputs are
+valid at its east pins within 6.0 ns of the clock edge, which leaves 6.0 ns
+for the channel and the writer's input. The AXI master's outputs must reach
+the north pins within 9.6 ns of the ``s_axi_aclk`` edge, and the block's
+control port outputs are valid at those pins within 14.4 ns of it, which
+leaves the master 9.6 ns.
+
+The electrical conditions of the budgets are listed below.
+
+=================================  ==========================================
+Condition                          Value
+=================================  ==========================================
+Drive of each input                ``sky130_fd_sc_hd__buf_4``
+Load of each output stream pin     25 fF at most
+Load of every other output         10 fF at most
+=================================  ==========================================
+
+The image writer counts lines and has no handshake. A broken final-pass line
 sends no merged line, and the status counters of the control port show it.
 
 Control Port
 ============
 
 The control port is AXI4-Lite with 12-bit addresses and no AWPROT or ARPROT.
-The register map is in the interface document, section 3.
+The register map is in the Samarium-SPC Interface, section 3 (Registers).
 
 Power
 =====
 
 The supply nets are ``vccd1`` and ``vssd1``. The block's met5 straps are its
-supply pins. They are horizontal pairs 3.2 um wide on the chip's 180 um
-pitch, so the chip's met5 straps on the same tracks merge with them. The
-block keeps the static drop within 3% of the supply on each rail with feed
-points only at the west and east ends of every strap. That 3% is the block's
-share of the chip's drop budget, since the chip grid's own drop adds to it.
-Each SRAM is counted at 6 mW.
+supply pins. They run in pairs across the full width of the die, 3.2 um wide
+with 3.6 um between the straps of a pair, on the chip's 180 um strap pitch.
+The chip must place the block so that its strap tracks fall at the y
+positions below from the block's origin, and the chip's met5 straps on those
+tracks then merge with the block's.
+
+The strap centres of both outlines are listed below (run 019).
+
+======  ===============  ===============  ====================  ====================
+Pair    ``vccd1`` (um)   ``vssd1`` (um)   Base                  Shorter
+======  ===============  ===============  ====================  ====================
+1       86.70            93.50            present               present
+2       266.70           273.50           present               present
+3       446.70           453.50           present               present
+4       626.70           633.50           present               present
+5       806.70           813.50           present               present
+6       986.70           993.50           present               present
+7       1166.70          1173.50          present               present
+8       1346.70          1353.50          present               none
+======  ===============  ===============  ====================  ====================
+
+Every strap spans the die from x 0.00 to 2204.78 um. In the shorter outline
+the chip's eighth pair has no block strap. Its ``vccd1`` strap (y 1345.10 to
+1348.30 um) lies inside the block's outline, so the chip must end that strap
+at the block's west and east edges.
+
+The block keeps the static drop within 3% of the 1.80 V supply (54 mV) on
+each rail, with feed points only at the west and east ends of every strap
+and each SRAM counted at 6 mW. That 3% is the block's share of the chip's
+drop budget, since the chip grid's own drop adds to it. The drops reached are
+given below (run 019).
+
+=========================  ==============  ==============
+Rail                       Base            Shorter
+=========================  ==============  ==============
+``vccd1``                  1.95%           2.02%
+``vssd1``                  1.98%           2.07%
+=========================  ==============  ==============
 
 Signals use met1 to met4 only. met5 above the block carries nothing but the
 supply straps.
@@ -75,7 +277,48 @@ supply straps.
 Test
 ====
 
-``scan_mode`` high selects test mode: the control-port domain is clocked from
-``clk`` and the reset synchronizers are bypassed. ``scan_en`` high shifts the
-eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are listed with
-their lengths in the run records. Shift runs at 40.0 ns.
+``scan_mode`` high selects test mode, in which the control-port domain is
+clocked from ``clk`` and the reset synchronizers are bypassed. ``scan_en``
+high shifts the eight chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
+runs at 40.0 ns, and in shift mode all inputs and outputs have an external
+budget of 16.0 ns from the ``clk`` edge. No chain inverts its data.
+
+The chains are listed below (run 019). Each stays within one clock domain.
+The chains are stitched by location in each outline, so the flops of a chain
+differ between the outlines, but the lengths and ports are the same in both.
+All scan ports are on the south edge.
+
+=====  ==============  ======  ===============  ================
+Chain  Domain          Flops   ``scan_in`` at   ``scan_out`` at
+                                x (um)           x (um)
+=====  ==============  ======  ===============  ================
+0      Core            783     744.05           769.81
+1      Core            784     745.89           771.65
+2      Core            784     747.73           773.49
+3      Core            784     749.57           775.33
+4      Core            784     751.41           777.17
+5      Core            784     753.25           779.01
+6      Control port    576     755.09           780.85
+7      Control port    576     756.93           782.69
+=====  ==============  ======  ===============  ================
+
+The chains hold all 5,855 flip-flops. A shift of the longest chain takes 784
+cycles.
+
+Estimates
+=========
+
+The SRAM macros have a typical view only. The constraints scale its delays to
+the slow and fast corners by the standard cells' ratios, so a figure that
+depends on the SRAM's timing at those corners is an estimate. In these notes
+that covers the following:
+
+* the SRAM clock pin rows of section 3 at the slow and fast corners, which
+  take the typical view's pin load at all corners,
+* the setup and hold slack at the slow and fast corners of paths that start
+  or end at an SRAM, which lie inside the block.
+
+The die and core sizes, pin and strap positions, chain lengths and the
+register insertion delays do not depend on the SRAM view. The drop figures of
+section 6 count each SRAM at a fixed 6 mW, which is an allowance and not a
+figure of the view.

@@ -70,7 +70,7 @@ $(DESIGN_DIR)/%/3_place.odb: $(DESIGN_DIR)/%/2_scan.odb \
 $(DESIGN_DIR)/%.def: $(DESIGN_DIR)/%.odb ;
 
 $(DESIGN_DIR)/%/reports/floorplan_check.txt: $(DESIGN_DIR)/%/3_place.odb \
-    scripts/check_floorplan.tcl flow/outline.tcl
+    scripts/check_floorplan.tcl scripts/scan_trace.tcl flow/outline.tcl
 	$(call stage_env,$*) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(@D)/../logs/check_floorplan.log 2>&1 \
 	  || (cat $(@D)/../logs/check_floorplan.log; rm -f $@; exit 1)

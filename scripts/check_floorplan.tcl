@@ -448,30 +448,7 @@ result "flow signal layer ranges (of [llength $layer_settings])" \
 # flop outputs, past buffers and inverters, to its scan output. Repair may
 # split a scan net with an inverter pair, so the inversions between two
 # stages are counted and must be even.
-proc next_stage {net {depth 0} {inversions 0}} {
-  if {$net eq "NULL"} { return {} }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst] $inversions] }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { return [list port $bterm $inversions] }
-  }
-  if {$depth > 20} { return {} }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "A"} { continue }
-    set master [[$inst getMaster] getName]
-    if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
-      set found [next_stage [[$inst findITerm X] getNet] [expr {$depth + 1}] $inversions]
-    } elseif {[regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
-      set found [next_stage [[$inst findITerm Y] getNet] [expr {$depth + 1}] [expr {$inversions + 1}]]
-    } else {
-      continue
-    }
-    if {$found ne ""} { return $found }
-  }
-  return {}
-}
+source $project_dir/scripts/scan_trace.tcl
 
 set chain_lengths {}
 set chain_faults {}

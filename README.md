@@ -96,6 +96,7 @@ Other targets:
 | `make signoff` | Both outlines rebuilt and signed off |
 | `make handoff OUTLINE=base` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC in `build/handoff/OUTLINE/` |
 | `make compare_pins` | Pins of the shorter outline against the base |
+| `make integration-figures OUTLINE=base` (or `short`) | Clock insertion delays at three corners, supply straps, pins and scan chains of the final layout, in `build/spc/OUTLINE/reports/` |
 | `make cases` | Testbench cases regenerated from the reference model |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -121,7 +122,7 @@ KLayout, Magic, Netgen and Verilator as installed, the sky130A PDK at
 | `tests/cases/` | Cases written by the model (generated, do not edit) |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
-| `scripts/` | Floorplan check, pin comparison, scan netlist, corner ratios |
+| `scripts/` | Floorplan check, pin comparison, scan netlist, corner ratios, clock insertion, layout summary |
 | `signoff/` | Sign-off configurations, locked limits, pending items |
 | `runs/` | Run table and records |
 | `tools/` | Tool commands, synthesis script, versions |
