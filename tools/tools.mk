@@ -15,3 +15,6 @@ PNR_RUN       = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # Global route options of this router alone: routes held to the tracks, or
 # the upper layers are routed off them where the die is crowded
 PNR_GLOBAL_ROUTE_ARGS ?= -keep_to_tracks
+
+# Repair on global routes held to the cells of failing paths
+PNR_ROUTE_REPAIR_ARGS ?= -few_cells
