@@ -211,8 +211,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# The margins cover what routing adds to the wires
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1
+# Setup is repaired to zero slack here and the spare slack is then given back
+# for area. With a setup margin of 0.1 ns the repair sized thousands of cells
+# on paths that met, and the final cell area of the same placement differed by
+# up to 20,000 um2 between runs, two points of utilization. The hold margin
+# covers what routing adds to the wires.
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
+repair_timing -recover_power 100 -setup_margin 0.0 -hold_margin 0.1
 detailed_placement
 estimate_parasitics -placement
 

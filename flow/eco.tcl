@@ -3,7 +3,9 @@
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
-set input_db $::env(RUN_DIR)/5_route.odb
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set input_db   $::env(RUN_DIR)/$eco_input.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 
@@ -48,14 +50,25 @@ proc timing_summary {title} {
   return $line
 }
 
-# The routed stage's own extraction is read, since extracting here would drop
-# the router's patches from the database that this stage writes.
+# The previous round's own extraction is read, since extracting here would
+# drop the router's patches from the database that this round writes.
 remove_fillers
-read_extraction 5_route
+read_extraction $eco_input
 
 set summary [list [format "%-10s %19s %19s %19s %19s %7s" "" \
   "slow setup/hold" "fast setup/hold" "shift_slow" "shift_fast" limits] \
   [timing_summary before]]
+
+# A round with nothing to repair passes the database and its extraction on.
+proc round_needed {} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach side {max min} {
+      if {[scene_slack $scene $side] < 0.0} { return 1 }
+    }
+  }
+  return [expr {[limit_violations] > 0}]
+}
+set repair_round [round_needed]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -65,50 +78,61 @@ set summary [list [format "%-10s %19s %19s %19s %19s %7s" "" \
 # Slew and load limits keep margins of 10% and 15%, since the extraction here
 # reads lighter than sign-off's: an SRAM read net at 26.8 fF against 30.7 fF,
 # and eight pins under the slew limit that sign-off put up to 4% over it.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 15
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
-detailed_placement
-global_route -end_incremental
-
-detailed_route -output_drc $run_dir/reports/5_eco_drc.rpt -verbose 1
-
-set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_rounds 0
-while {[set antenna_count [check_antennas -report_file $run_dir/reports/5_eco_antennas.rpt]] > 0} {
-  if {[incr antenna_rounds] > 3} {
-    error "$antenna_count antenna violations left after $antenna_rounds rounds of repair"
-  }
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+# The new buffers' nets have no extracted wires, so timing is repaired on
+# global-route estimates of every net. On the extracted wires alone the
+# repair took each new buffer's net as free, and the detailed route then left
+# the slow corner 2 ns short.
+if {$repair_round} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 15
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
   detailed_placement
-  detailed_route -output_drc $run_dir/reports/5_eco_drc.rpt -verbose 1
+  global_route -end_incremental
+
+  detailed_route -output_drc $run_dir/reports/${eco_output}_drc.rpt -verbose 1
+
+  set diode_cell sky130_fd_sc_hd__diode_2
+  set antenna_rounds 0
+  while {[set antenna_count [check_antennas -report_file $run_dir/reports/${eco_output}_antennas.rpt]] > 0} {
+    if {[incr antenna_rounds] > 3} {
+      error "$antenna_count antenna violations left after $antenna_rounds rounds of repair"
+    }
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $run_dir/reports/${eco_output}_drc.rpt -verbose 1
+  }
+
+  set drc_report $run_dir/reports/${eco_output}_drc.rpt
+  if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    error "detailed routing left violations, see $drc_report"
+  }
 }
 
-set drc_report $run_dir/reports/5_eco_drc.rpt
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  error "detailed routing left violations, see $drc_report"
-}
-
-write_db  $run_dir/5_eco.odb
-write_def $run_dir/5_eco.def
+write_db  $run_dir/$eco_output.odb
+write_def $run_dir/$eco_output.def
 
 # ----------------------------------------------------------------------------
 # Timing after the round
 # ----------------------------------------------------------------------------
 foreach {corner rules} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $run_dir/5_eco_$corner.spef
+  if {$repair_round} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $run_dir/${eco_output}_$corner.spef
+  } else {
+    file copy -force $run_dir/${eco_input}_$corner.spef $run_dir/${eco_output}_$corner.spef
+  }
 }
-read_extraction 5_eco
+read_extraction $eco_output
 lappend summary [timing_summary after]
 
-set report [open $run_dir/reports/5_eco_timing.rpt w]
+set report [open $run_dir/reports/${eco_output}_timing.rpt w]
 puts $report [join $summary \n]
 close $report
 puts [join $summary \n]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $run_dir/reports/5_eco_limits.rpt
-report_checks -path_delay max -group_path_count 5 -scenes slow >  $run_dir/reports/5_eco_paths.rpt
-report_checks -path_delay min -group_path_count 5 -scenes fast >> $run_dir/reports/5_eco_paths.rpt
+  > $run_dir/reports/${eco_output}_limits.rpt
+report_checks -path_delay max -group_path_count 5 -scenes slow >  $run_dir/reports/${eco_output}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast >> $run_dir/reports/${eco_output}_paths.rpt
 report_design_area

@@ -22,7 +22,7 @@ MODE_SDC     := $(SDC) $(SHIFT_SDC) constraints/$(DESIGN)_common.sdc
 # Options that only the router in use takes come from the tool settings.
 define run_timed_stage
 	mkdir -p $(@D)/logs $(@D)/reports
-	$(call stage_env,$*) SHIFT_SDC=$(SHIFT_SDC) GLOBAL_ROUTE_ARGS='$(PNR_GLOBAL_ROUTE_ARGS)' \
+	$(call stage_env,$*) SHIFT_SDC=$(SHIFT_SDC) GLOBAL_ROUTE_ARGS='$(PNR_GLOBAL_ROUTE_ARGS)' $(3) \
 	  $(PNR_RUN) $(1) > $(@D)/logs/$(2).log 2>&1 \
 	  || (tail -n 30 $(@D)/logs/$(2).log; rm -f $@ $(@:.odb=.def); exit 1)
 endef
@@ -31,10 +31,18 @@ $(DESIGN_DIR)/%/4_cts.odb: $(DESIGN_DIR)/%/3_place.odb $(FLOW_SCRIPTS) $(MODE_SD
 	$(call run_timed_stage,flow/cts.tcl,4_cts)
 
 $(DESIGN_DIR)/%/5_route.odb: $(DESIGN_DIR)/%/4_cts.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/route.tcl
-	$(call run_timed_stage,flow/route.tcl,5_route)
+	$(call run_timed_stage,flow/route.tcl,5_route,REPAIR_ARGS='$(PNR_ROUTE_REPAIR_ARGS)')
 
-$(DESIGN_DIR)/%/5_eco.odb: $(DESIGN_DIR)/%/5_route.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/eco.tcl
-	$(call run_timed_stage,flow/eco.tcl,5_eco)
+# Up to three rounds of repair on the routed database, each on the extracted
+# wires of the last. A round with nothing to repair changes nothing.
+$(DESIGN_DIR)/%/5_eco1.odb: $(DESIGN_DIR)/%/5_route.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/eco.tcl
+	$(call run_timed_stage,flow/eco.tcl,5_eco1,ECO_INPUT=5_route ECO_OUTPUT=5_eco1)
+
+$(DESIGN_DIR)/%/5_eco2.odb: $(DESIGN_DIR)/%/5_eco1.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/eco.tcl
+	$(call run_timed_stage,flow/eco.tcl,5_eco2,ECO_INPUT=5_eco1 ECO_OUTPUT=5_eco2)
+
+$(DESIGN_DIR)/%/5_eco.odb: $(DESIGN_DIR)/%/5_eco2.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/eco.tcl
+	$(call run_timed_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco)
 
 $(DESIGN_DIR)/%/6_final.odb: $(DESIGN_DIR)/%/5_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl
 	$(call run_timed_stage,flow/finish.tcl,6_final)

@@ -39,8 +39,17 @@ estimate_parasitics -global_routing
 # 700 buffers into the west strip beside RT, which the incremental route could
 # not then fit. Limits are met after detailed routing without it, and the ECO
 # stage repairs any that the extracted wires break.
+#
+# Options that only the router in use takes come from the tool settings. The
+# present one's repair sizes every cell for slack before detailed routing
+# unless it is held to the cells of failing paths, which added 7,000 um2 to
+# a placement that already met timing.
+set repair_options {}
+if {[info exists ::env(REPAIR_ARGS)]} {
+  set repair_options $::env(REPAIR_ARGS)
+}
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 {*}$repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
