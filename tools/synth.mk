@@ -24,7 +24,7 @@ SYNTH_LIBS  = $(SYNTH_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 # for it as well.
 synth: $(SYNTH_DIR)/spc.v
 
-$(SYNTH_DIR)/spc.v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC)
+$(SYNTH_DIR)/spc.v: $(call content,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl -out $(SYNTH_DIR) -threads $(THREADS) \
