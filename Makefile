@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+include flow/content.mk
 include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
@@ -17,7 +18,7 @@ PYTHON      ?= python3
 SIGNOFF_OUT  = build/signoff
 
 .PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short \
-        signoff-scripts check_final picture
+        signoff-scripts check_final picture rebuild-check rebuild-check-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -25,10 +26,11 @@ SIGNOFF_OUT  = build/signoff
 # The reference model and its cases, the RTL and bench under sign-off with
 # coverage and mutants, the four-state reset check, then synthesis and the
 # base outline through placement with equivalence, the early sign-off of the
-# placed database, the floorplan check and the scan shift simulation. Each
-# project check also runs once on its bad input, where it must fail.
+# placed database, the floorplan check, the scan shift simulation and the
+# rebuild check. Each project check also runs once on its bad input, where it
+# must fail.
 test: model-test cases-check function xcheck xcheck-bad synth equiv flow_ci \
-      early check_floorplan_rotated scan-sim scan-sim-bad
+      early check_floorplan_rotated scan-sim scan-sim-bad rebuild-check rebuild-check-bad
 	@echo "all checks passed"
 
 # ----------------------------------------------------------------------------
@@ -91,3 +93,22 @@ picture: $(DESIGN_DIR)/base/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< VIEWS_DIR=$(VIEWS_DIR) RESOLUTION=3.0 \
 	  PNG_OUT=doc/images/spc_base.png openroad -no_init -exit scripts/layout_picture.tcl \
 	  > $(DESIGN_DIR)/base/logs/picture.log 2>&1 || { tail -5 $(DESIGN_DIR)/base/logs/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Rebuilds by content
+# ----------------------------------------------------------------------------
+# A scratch copy is built through the base outline with the tools replaced by
+# a stub, then dated and edited, and the stages that rerun are compared.
+rebuild-check:
+	bash tests/rebuild_by_content.sh content
+
+# By file dates the check must fail on the new dates, the back-dated edit and
+# the comment edit.
+rebuild-check-bad:
+	mkdir -p $(BUILD)/rebuild_check
+	! bash tests/rebuild_by_content.sh date > $(BUILD)/rebuild_check/date.log 2>&1
+	cat $(BUILD)/rebuild_check/date.log
+	grep -q '^FAIL (b) ' $(BUILD)/rebuild_check/date.log
+	grep -q '^FAIL (d) ' $(BUILD)/rebuild_check/date.log
+	grep -q '^FAIL (e) ' $(BUILD)/rebuild_check/date.log
+	echo "the rebuild check fails as it should when stages follow file dates"

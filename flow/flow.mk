@@ -18,7 +18,12 @@ SRAM_LEF    := $(VIEWS_DIR)/$(SRAM).lef
 SRAM_LIB    := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
 FLOW_SCRIPTS := flow/setup.tcl flow/read_constraints.tcl
+COMMON_SDC  ?= constraints/$(DESIGN)_common.sdc
 TCLSH       ?= tclsh
+
+# Every stage reads the set-up scripts, the functional constraints with the
+# common file that they source, and the SRAM's Liberty.
+STAGE_INPUTS = $(FLOW_SCRIPTS) $(SDC) $(COMMON_SDC) $(SRAM_LIB)
 
 .PHONY: views floorplan scan place check_floorplan check_floorplan_rotated flow_ci \
         place_timing route_trial compare_pins compare_pins_moved
@@ -28,15 +33,15 @@ TCLSH       ?= tclsh
 # ----------------------------------------------------------------------------
 # The LEF gets an antenna gate area on every input pin, which the kit's view
 # lacks, so that the router protects the nets into the SRAMs.
-$(SRAM_LEF): $(SRAM_REF)/lef/$(SRAM).lef
+$(SRAM_LEF): $(call content,$(SRAM_REF)/lef/$(SRAM).lef)
 	mkdir -p $(@D)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_REF)/lef/$(SRAM).lef > $@
 
 # The Liberty loses its 0.04 ns input slew limit, which no cell can meet. The
 # constraints set the limit that repair works to.
-$(SRAM_LIB): $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib
+$(SRAM_LIB): $(call content,$(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib)
 	mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib > $@
 
 views: $(SRAM_LEF) $(SRAM_LIB)
 
@@ -53,24 +58,24 @@ define run_stage
 	  || (tail -n 30 $(@D)/logs/$(2).log; rm -f $@ $(@:.odb=.def); exit 1)
 endef
 
-$(DESIGN_DIR)/%/1_floorplan.odb: $(NETLIST) $(SDC) $(SRAM_LEF) $(SRAM_LIB) \
-    $(FLOW_SCRIPTS) flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl
+$(DESIGN_DIR)/%/1_floorplan.odb: $(call content,$(NETLIST) $(SRAM_LEF) $(STAGE_INPUTS) \
+    flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
-$(DESIGN_DIR)/%/2_scan.odb: $(DESIGN_DIR)/%/1_floorplan.odb \
-    $(FLOW_SCRIPTS) flow/scan_swap.tcl
+$(DESIGN_DIR)/%/2_scan.odb: $(call content,$(DESIGN_DIR)/%/1_floorplan.odb $(STAGE_INPUTS) \
+    flow/scan_swap.tcl)
 	$(call run_stage,flow/scan_swap.tcl,2_scan)
 
-$(DESIGN_DIR)/%/3_place.odb: $(DESIGN_DIR)/%/2_scan.odb \
-    $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/check_place.tcl
+$(DESIGN_DIR)/%/3_place.odb: $(call content,$(DESIGN_DIR)/%/2_scan.odb $(STAGE_INPUTS) \
+    flow/place.tcl flow/scan_stitch.tcl flow/check_place.tcl)
 	$(call run_stage,flow/place.tcl,3_place)
 
 # Each stage writes its DEF beside its database, for tools that cannot read
 # the database
 $(DESIGN_DIR)/%.def: $(DESIGN_DIR)/%.odb ;
 
-$(DESIGN_DIR)/%/reports/floorplan_check.txt: $(DESIGN_DIR)/%/3_place.odb \
-    scripts/check_floorplan.tcl flow/outline.tcl
+$(DESIGN_DIR)/%/reports/floorplan_check.txt: $(call content,$(DESIGN_DIR)/%/3_place.def $(SRAM_LEF) \
+    scripts/check_floorplan.tcl flow/outline.tcl)
 	$(call stage_env,$*) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(@D)/../logs/check_floorplan.log 2>&1 \
 	  || (cat $(@D)/../logs/check_floorplan.log; rm -f $@; exit 1)
@@ -95,11 +100,13 @@ flow_ci: $(DESIGN_DIR)/base/reports/floorplan_check.txt
 # ----------------------------------------------------------------------------
 SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
 
-$(DESIGN_DIR)/%/reports/3_place_func_summary.txt: $(DESIGN_DIR)/%/3_place.odb flow/report_timing.tcl
+$(DESIGN_DIR)/%/reports/3_place_func_summary.txt: $(call content,$(DESIGN_DIR)/%/3_place.odb $(STAGE_INPUTS) \
+    flow/report_timing.tcl)
 	$(call stage_env,$*) STAGE=3_place MODE=func $(PNR_RUN) flow/report_timing.tcl \
 	  > $(@D)/../logs/3_place_func.log 2>&1 || (tail -n 20 $(@D)/../logs/3_place_func.log; exit 1)
 
-$(DESIGN_DIR)/%/reports/3_place_shift_summary.txt: $(DESIGN_DIR)/%/3_place.odb flow/report_timing.tcl $(SHIFT_SDC)
+$(DESIGN_DIR)/%/reports/3_place_shift_summary.txt: $(call content,$(DESIGN_DIR)/%/3_place.odb $(STAGE_INPUTS) \
+    $(SHIFT_SDC) flow/report_timing.tcl)
 	$(call stage_env,$*) SDC=$(SHIFT_SDC) STAGE=3_place MODE=shift $(PNR_RUN) flow/report_timing.tcl \
 	  > $(@D)/../logs/3_place_shift.log 2>&1 || (tail -n 20 $(@D)/../logs/3_place_shift.log; exit 1)
 
@@ -109,7 +116,8 @@ place_timing: $(RUN_DIR)/reports/3_place_func_summary.txt $(RUN_DIR)/reports/3_p
 # ----------------------------------------------------------------------------
 # Trial global route: west column overflow and read-data loads
 # ----------------------------------------------------------------------------
-$(DESIGN_DIR)/%/reports/4_trial_route.txt: $(DESIGN_DIR)/%/3_place.odb flow/route_trial.tcl
+$(DESIGN_DIR)/%/reports/4_trial_route.txt: $(call content,$(DESIGN_DIR)/%/3_place.odb $(STAGE_INPUTS) \
+    flow/route_trial.tcl)
 	$(call stage_env,$*) $(PNR_RUN) flow/route_trial.tcl \
 	  > $(@D)/../logs/4_trial_route.log 2>&1 || (tail -n 20 $(@D)/../logs/4_trial_route.log; exit 1)
 

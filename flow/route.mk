@@ -27,16 +27,18 @@ define run_timed_stage
 	  || (tail -n 30 $(@D)/logs/$(2).log; rm -f $@ $(@:.odb=.def); exit 1)
 endef
 
-$(DESIGN_DIR)/%/4_cts.odb: $(DESIGN_DIR)/%/3_place.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/cts.tcl
+MODE_INPUTS   = $(STAGE_INPUTS) $(MODE_SDC) flow/scenes.tcl
+
+$(DESIGN_DIR)/%/4_cts.odb: $(call content,$(DESIGN_DIR)/%/3_place.odb $(MODE_INPUTS) flow/cts.tcl)
 	$(call run_timed_stage,flow/cts.tcl,4_cts)
 
-$(DESIGN_DIR)/%/5_route.odb: $(DESIGN_DIR)/%/4_cts.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/route.tcl
+$(DESIGN_DIR)/%/5_route.odb: $(call content,$(DESIGN_DIR)/%/4_cts.odb $(MODE_INPUTS) flow/route.tcl)
 	$(call run_timed_stage,flow/route.tcl,5_route)
 
-$(DESIGN_DIR)/%/5_eco.odb: $(DESIGN_DIR)/%/5_route.odb $(FLOW_SCRIPTS) $(MODE_SDC) flow/eco.tcl
+$(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_route.odb $(MODE_INPUTS) flow/eco.tcl)
 	$(call run_timed_stage,flow/eco.tcl,5_eco)
 
-$(DESIGN_DIR)/%/6_final.odb: $(DESIGN_DIR)/%/5_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl
+$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(STAGE_INPUTS) flow/finish.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
 
 $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;
@@ -46,9 +48,9 @@ $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;
 # ----------------------------------------------------------------------------
 # KLayout reads the LEFs by their full paths, the SRAM's from the run-time
 # copy that the layout was made with.
-$(DESIGN_DIR)/%/final.gds: $(DESIGN_DIR)/%/final.def flow/gds.py $(KIT_GDS) $(SRAM_GDS)
+$(DESIGN_DIR)/%/final.gds: $(call content,$(DESIGN_DIR)/%/final.def $(SRAM_LEF) flow/gds.py $(KIT_GDS) $(SRAM_GDS))
 	$(KLAYOUT) -zz -r flow/gds.py \
-	  -rd def_file=$< -rd gds_file=$@ -rd top_cell=$(DESIGN) \
+	  -rd def_file=$(@D)/final.def -rd gds_file=$@ -rd top_cell=$(DESIGN) \
 	  -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	  -rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
 	  -rd cell_gds_files="$(KIT_GDS) $(SRAM_GDS)" \
@@ -69,12 +71,12 @@ gds:    $(RUN_DIR)/final.gds
 # the constraints without driving cells on the inputs.
 HANDOFF_CORNERS := slow typical fast
 
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/constraints/%.sdc: $(call content,constraints/%.sdc)
 	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	sed '/^set_driving_cell/d' constraints/$*.sdc > $@
 
-$(HANDOFF_DIR)/spc_%.lib: $(RUN_DIR)/6_final.odb flow/handoff.tcl $(FLOW_SCRIPTS) \
-    $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(MODE_SDC)))
+$(HANDOFF_DIR)/spc_%.lib: $(call content,$(RUN_DIR)/6_final.odb flow/handoff.tcl $(FLOW_SCRIPTS) $(SRAM_LIB) \
+    $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(MODE_SDC))))
 	mkdir -p $(@D)/logs
 	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* \
 	  $(PNR_RUN) flow/handoff.tcl > $(@D)/logs/handoff_$*.log 2>&1 \

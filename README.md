@@ -83,9 +83,9 @@ It runs the model's self-test and checks that the committed cases are what
 the model writes, the testbench under sign-off with coverage and mutants, the
 four-state reset check, synthesis, equivalence of the netlist with the RTL,
 the base outline through placement with its checks, the early sign-off of
-the placed database, the floorplan check and the scan shift simulation. Each
-check that the project writes also runs on a bad input on which it must
-fail.
+the placed database, the floorplan check, the scan shift simulation and the
+rebuild check. Each check that the project writes also runs on a bad input on
+which it must fail.
 
 Other targets:
 
@@ -97,9 +97,17 @@ Other targets:
 | `make handoff OUTLINE=base` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC in `build/handoff/OUTLINE/` |
 | `make compare_pins` | Pins of the shorter outline against the base |
 | `make cases` | Testbench cases regenerated from the reference model |
+| `make rebuild-check` | Stages that rerun after date and content edits, with the tools stubbed |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
+
+A stage is rebuilt when the content of a file that it reads changes, not its
+date. The hash of each input, built files included, is kept under
+`build/content/` and rewritten only when the content changes, so a fresh
+checkout over a restored `build/` rebuilds nothing, and a stage that writes
+the same result as before does not start the next one. `REBUILD_BY=date`
+returns to plain file dates.
 
 ## Tools
 
