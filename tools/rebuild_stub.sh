@@ -39,7 +39,7 @@ case $tool in
       flow/place.tcl)     stage=3_place;     input=$RUN_DIR/2_scan.odb ;;
       flow/cts.tcl)       stage=4_cts;       input=$RUN_DIR/3_place.odb ;;
       flow/route.tcl)     stage=5_route;     input=$RUN_DIR/4_cts.odb ;;
-      flow/eco.tcl)       stage=5_eco;       input=$RUN_DIR/5_route.odb ;;
+      flow/eco.tcl)       stage=$ECO_OUTPUT; input=$RUN_DIR/$ECO_INPUT.odb ;;
       flow/finish.tcl)    stage=6_final;     input=$RUN_DIR/5_eco.odb ;;
       *) echo "stub: no stage runs $script" >&2; exit 1 ;;
     esac
