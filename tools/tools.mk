@@ -15,3 +15,6 @@ PNR_RUN       = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # Global route options of this router alone: routes held to the tracks, or
 # the upper layers are routed off them where the die is crowded
 PNR_GLOBAL_ROUTE_ARGS ?= -keep_to_tracks
+
+# Warnings of the router that the check of the hand-off views allows
+VIEW_WARNINGS ?= tools/view_warnings.txt
