@@ -16,6 +16,9 @@ SIGNOFF     ?= signoff
 PYTHON      ?= python3
 SIGNOFF_OUT  = build/signoff
 
+# The hand-off rules name sign-off reports in their prerequisites
+include flow/handoff.mk
+
 .PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short \
         signoff-scripts check_final picture
 

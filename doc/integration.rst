@@ -14,19 +14,45 @@ is used only if that feature is approved for the tapeout. Both outlines have
 the same west, east and south pins at the same positions, and the same north
 pins in the same order and x positions, moved down with the edge.
 
-The hand-off views of each outline are listed below. They are rebuilt by
-``make handoff`` and are not kept in the repository.
+The hand-off views of an outline are written by ``make handoff OUTLINE=base``
+(or ``short``) into ``build/handoff/OUTLINE/`` and are not kept in the
+repository. The files are listed below.
 
-=====================  ==============================================
+=====================  ==================================================
 View                   File
-=====================  ==============================================
-Layout                 ``build/handoff/OUTLINE/spc.gds``
-Abstract               ``build/handoff/OUTLINE/spc.lef``
-Timing                 ``build/handoff/OUTLINE/spc_CORNER.lib``
-Netlist                ``build/handoff/OUTLINE/spc.v``
-Parasitics             ``build/handoff/OUTLINE/spc_CORNER.spef``
-Constraints            ``constraints/spc_func.sdc``, ``spc_shift.sdc``
-=====================  ==============================================
+=====================  ==================================================
+Layout                 ``spc.gds``
+Abstract               ``spc.lef``
+Netlist                ``spc.v``
+Timing                 ``spc_slow.lib``, ``spc_typical.lib``, ``spc_fast.lib``
+Parasitics             ``spc_slow.spef``, ``spc_typical.spef``,
+                       ``spc_fast.spef``
+Constraints            ``spc_func.sdc``, ``spc_shift.sdc``
+Sign-off summary       ``signoff_summary.json``
+Checksums              ``MANIFEST.txt``
+=====================  ==================================================
+
+The three corners of the timing views and parasitics are given below. Each
+corner's view and parasitics are written in a session that loads that
+corner's cell library alone, so that no view takes delays of another corner.
+The SRAMs have a typical view only, scaled by the derates of the
+constraints, so timing through them is an estimate at every corner.
+
+==========  ================  ====================
+Corner      Cell library      Extraction rules
+==========  ================  ====================
+slow        ``ss_100C_1v60``  ``max``
+typical     ``tt_025C_1v80``  ``nom``
+fast        ``ff_n40C_1v95``  ``min``
+==========  ================  ====================
+
+The timing views are written from the functional constraints without their
+driving cells, because a driving cell on a clock port would be counted into
+every arc of the view. The netlist leaves out fill, decap and tap cells. The
+sign-off summary holds the verdict and figures of the outline's sign-off,
+with the bench's line and latency cycles, and is refused if the layout,
+constraints or sources have changed since that sign-off. The checksums are
+SHA-256, with the commit that the views were built from.
 
 Clocks and Resets
 =================
@@ -41,6 +67,43 @@ views). The block has no synchronizer on data between the domains.
 ``rst_n`` and ``s_axi_aresetn`` are asynchronous and active low. Each may be
 asserted alone. The specification, section "Clocks and Resets", gives what a
 reset of one domain alone does.
+
+Constraints
+===========
+
+The block's own constraints give each port budget against the clock at the
+register whose clock arrival is nearest the mean, through a helper that
+integration does not have. The hand-off constraints are one file for each
+mode that sources nothing. Each port delay in them is a number against the
+clock edge at the block's clock port: the budget plus the reference
+register's clock arrival for an input, and the budget less it for an
+output. The arrival is the one that the timer takes for the check, late for
+input ``-max`` and output ``-min`` and early for the other two. The numbers
+hold only with propagated clocks, which the files set.
+
+Each file holds the port delays and the SRAM derates of every corner. The
+variable ``SIGNOFF_ROLE`` (slow, typical or fast, as a Tcl or environment
+variable) selects one corner, as in the block's own constraints. Without it,
+every ``-max`` delay takes the slow corner's arrival, every ``-min`` delay
+the fast corner's, and the SRAM derates take the extremes of both. The
+header of each file lists the reference registers and their arrivals.
+
+An output delay also takes the clock reconvergence credit that the block's
+timing gives the worst path to that output, since the launching register
+shares part of its clock path with the reference register. The credit is
+up to 0.33 ns in the final layouts of run 019. At the chip level the shared
+path ends at the block's clock port, so output paths of the block read up to
+that much worse there than in the block's own timing.
+
+``make handoff-check OUTLINE=base`` (or ``short``) times the final layout
+with its own parasitics under the block's constraints and under the
+hand-off constraints, in separate sessions at the slow and the fast corner.
+The worst setup slack, the worst hold slack and the worst slack through
+each port must agree to within 1 ps in both modes. The same target checks
+that the abstract's pins match the outline's final layout and the other
+outline's abstract as described in section 1, and that every view loads
+with the kit's cells and SRAM views without an error or an unexplained
+warning.
 
 Streams
 =======

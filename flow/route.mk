@@ -1,19 +1,18 @@
 # ============================================================================
-# route.mk  Clock tree, routing, ECO, finish, GDS and hand-off rules
+# route.mk  Clock tree, routing, ECO, finish and GDS rules
 # ============================================================================
 
 KLAYOUT      ?= klayout
-HANDOFF_DIR   = $(BUILD)/handoff/$(OUTLINE)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS     := $(SRAM_REF)/gds/$(SRAM).gds
 MODE_SDC     := $(SDC) $(SHIFT_SDC) constraints/$(DESIGN)_common.sdc
 
-.PHONY: cts route eco finish gds handoff
+.PHONY: cts route eco finish gds
 
 # Sign-off reads the final DEF, which make would otherwise delete as a step
 # on the way to the GDS
-.PRECIOUS: $(DESIGN_DIR)/%/final.def $(HANDOFF_DIR)/constraints/%.sdc
+.PRECIOUS: $(DESIGN_DIR)/%/final.def
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -61,27 +60,3 @@ route:  $(RUN_DIR)/5_route.odb
 eco:    $(RUN_DIR)/5_eco.odb
 finish: $(RUN_DIR)/6_final.odb
 gds:    $(RUN_DIR)/final.gds
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own, from a copy of
-# the constraints without driving cells on the inputs.
-HANDOFF_CORNERS := slow typical fast
-
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
-
-$(HANDOFF_DIR)/spc_%.lib: $(RUN_DIR)/6_final.odb flow/handoff.tcl $(FLOW_SCRIPTS) \
-    $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(MODE_SDC)))
-	mkdir -p $(@D)/logs
-	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* \
-	  $(PNR_RUN) flow/handoff.tcl > $(@D)/logs/handoff_$*.log 2>&1 \
-	  || (tail -n 20 $(@D)/logs/handoff_$*.log; rm -f $@; exit 1)
-
-handoff: $(RUN_DIR)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spc_$(corner).lib)
-	cp $(RUN_DIR)/final.gds $(HANDOFF_DIR)/spc.gds
-	mkdir -p $(HANDOFF_DIR)/sdc
-	cp $(MODE_SDC) $(HANDOFF_DIR)/sdc/
-	ls -l $(HANDOFF_DIR)

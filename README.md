@@ -94,7 +94,8 @@ Other targets:
 | `make synth` | Netlist in `build/spc/synth/` |
 | `make gds OUTLINE=base` (or `short`) | Floorplan to GDS in `build/spc/OUTLINE/` |
 | `make signoff` | Both outlines rebuilt and signed off |
-| `make handoff OUTLINE=base` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC in `build/handoff/OUTLINE/` |
+| `make handoff OUTLINE=base` | GDS, LEF, netlist, Liberty and SPEF per corner, stand-alone SDC per mode, sign-off summary and checksums in `build/handoff/OUTLINE/` |
+| `make handoff-check OUTLINE=base` | Stand-alone SDC against the project's constraints, abstract pins, loading of every view |
 | `make compare_pins` | Pins of the shorter outline against the base |
 | `make cases` | Testbench cases regenerated from the reference model |
 
@@ -120,8 +121,8 @@ KLayout, Magic, Netgen and Verilator as installed, the sky130A PDK at
 | `model/` | Bit-exact reference model and case generator |
 | `tests/cases/` | Cases written by the model (generated, do not edit) |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
-| `scripts/` | Floorplan check, pin comparison, scan netlist, corner ratios |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts |
+| `scripts/` | Floorplan check, pin comparison, scan netlist, corner ratios, stand-alone SDC and hand-off checks |
 | `signoff/` | Sign-off configurations, locked limits, pending items |
 | `runs/` | Run table and records |
 | `tools/` | Tool commands, synthesis script, versions |
