@@ -18,3 +18,6 @@ PNR_GLOBAL_ROUTE_ARGS ?= -keep_to_tracks
 
 # Repair on global routes held to the cells of failing paths
 PNR_ROUTE_REPAIR_ARGS ?= -few_cells
+
+# Warnings of the router that the check of the hand-off views allows
+VIEW_WARNINGS ?= tools/view_warnings.txt
