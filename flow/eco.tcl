@@ -33,10 +33,26 @@ proc scene_slack {scene side} {
   return $worst
 }
 
+# The test ports are constants in both modes, so the timer gives their nets
+# no slew and neither repair nor report sees them. Sign-off still judges the
+# slew on them: after area recovery had shrunk the scan_mode buffers to
+# clkbuf_1, two of its 220 um nets read 0.70 ns there. Their case analysis is
+# lifted while limits are counted and repaired, then the constraints are read
+# again.
+proc with_test_ports_free {body} {
+  set_mode func
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  set result [uplevel 1 $body]
+  read_modes
+  return $result
+}
+
 proc limit_violations {} {
   set text ""
-  with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  with_test_ports_free {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
   }
   return [regexp -all {VIOLATED} $text]
 }
@@ -76,17 +92,72 @@ set repair_round [round_needed]
 # Cells that the repair adds or resizes are legalized around the routed ones,
 # and only the nets that they touch are routed again.
 # Slew and load limits keep margins of 10% and 15%, since the extraction here
-# reads lighter than sign-off's: an SRAM read net at 26.8 fF against 30.7 fF,
-# and eight pins under the slew limit that sign-off put up to 4% over it.
-# The new buffers' nets have no extracted wires, so timing is repaired on
-# global-route estimates of every net. On the extracted wires alone the
-# repair took each new buffer's net as free, and the detailed route then left
-# the slow corner 2 ns short.
+# reads lighter than sign-off's: an SRAM read net at 26.8 fF against 30.7 fF.
+# Timing is repaired first on the extracted wires. The new buffers' nets have
+# none, so after the electrical repair it is repaired again on global-route
+# estimates of every net. On the extracted wires alone the repair took each
+# new buffer's net as free, and the detailed route then left the slow corner
+# 2 ns short; on the estimates alone it missed a path 32 ps short.
+#
+# The last round only resizes. Each round's new buffers moved their
+# neighbours' wires, and the nets that it rerouted came out up to 11% slower
+# than estimated, so a round that buffered left a few new pins at the slew
+# limit (7, 1, 4 and 3 in the shorter outline of run 020, 7 and 7 with 20%
+# margins). The last round gives each driver of a net over a limit the next
+# size that at least doubles its drive, which adds no net.
+proc stronger_master {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} { return "" }
+  set best ""
+  foreach lib_cell [get_lib_cells */${stem}*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${stem}(\[0-9\]+)\$" $name -> other]} { continue }
+    if {$other >= 2 * $size && ($best eq "" || $other < $best)} { set best $other }
+  }
+  return [expr {$best eq "" ? "" : "$stem$best"}]
+}
+
+proc upsize_limit_drivers {} {
+  set text ""
+  with_test_ports_free {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -violators
+    }
+  }
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { continue }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { continue }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [stronger_master [get_property $cell ref_name]]
+    if {$master eq ""} { continue }
+    replace_cell $cell $master
+    incr resized
+  }
+  puts "limit drivers resized: $resized of [dict size $drivers]"
+  return $resized
+}
+
+set resize_only [expr {[info exists ::env(ECO_RESIZE_ONLY)] && $::env(ECO_RESIZE_ONLY)}]
 if {$repair_round} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 15
-  estimate_parasitics -global_routing
-  repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+  if {$resize_only} {
+    upsize_limit_drivers
+    repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+  } else {
+    repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+    with_test_ports_free {
+      repair_design -slew_margin 10 -cap_margin 15
+    }
+    estimate_parasitics -global_routing
+    repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+  }
   detailed_placement
   global_route -end_incremental
 

@@ -34,16 +34,23 @@ $(DESIGN_DIR)/%/4_cts.odb: $(call content,$(DESIGN_DIR)/%/3_place.odb $(MODE_INP
 $(DESIGN_DIR)/%/5_route.odb: $(call content,$(DESIGN_DIR)/%/4_cts.odb $(MODE_INPUTS) flow/route.tcl)
 	$(call run_timed_stage,flow/route.tcl,5_route,REPAIR_ARGS='$(PNR_ROUTE_REPAIR_ARGS)')
 
-# Up to three rounds of repair on the routed database, each on the extracted
-# wires of the last. A round with nothing to repair changes nothing.
+# Up to five rounds of repair on the routed database, each on the extracted
+# wires of the last, the fifth by resizing alone. A round with nothing to
+# repair changes nothing.
 $(DESIGN_DIR)/%/5_eco1.odb: $(call content,$(DESIGN_DIR)/%/5_route.odb $(MODE_INPUTS) flow/eco.tcl)
 	$(call run_timed_stage,flow/eco.tcl,5_eco1,ECO_INPUT=5_route ECO_OUTPUT=5_eco1)
 
 $(DESIGN_DIR)/%/5_eco2.odb: $(call content,$(DESIGN_DIR)/%/5_eco1.odb $(MODE_INPUTS) flow/eco.tcl)
 	$(call run_timed_stage,flow/eco.tcl,5_eco2,ECO_INPUT=5_eco1 ECO_OUTPUT=5_eco2)
 
-$(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_eco2.odb $(MODE_INPUTS) flow/eco.tcl)
-	$(call run_timed_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco)
+$(DESIGN_DIR)/%/5_eco3.odb: $(call content,$(DESIGN_DIR)/%/5_eco2.odb $(MODE_INPUTS) flow/eco.tcl)
+	$(call run_timed_stage,flow/eco.tcl,5_eco3,ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3)
+
+$(DESIGN_DIR)/%/5_eco4.odb: $(call content,$(DESIGN_DIR)/%/5_eco3.odb $(MODE_INPUTS) flow/eco.tcl)
+	$(call run_timed_stage,flow/eco.tcl,5_eco4,ECO_INPUT=5_eco3 ECO_OUTPUT=5_eco4)
+
+$(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_eco4.odb $(MODE_INPUTS) flow/eco.tcl)
+	$(call run_timed_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco4 ECO_OUTPUT=5_eco ECO_RESIZE_ONLY=1)
 
 $(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(STAGE_INPUTS) flow/finish.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
