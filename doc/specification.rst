@@ -398,44 +398,71 @@ Outline
 
 The outline is a rectangle about 1.6:1, long west to east, sized so that
 standard cells fill 42% of the area that the macros and their halos leave
-free. Utilization on that definition is reported by the floorplan check. The
-width is set by three macro columns of 683.10 um, the west strip (40.02 um)
-and the two channels between the columns (60.26 and 34.96 um), so the height
-takes the area.
+free. Utilization on that definition is reported by the floorplan check,
+which accepts 41% to 43% for the base outline and 47% to 49% for the shorter
+one on the final layout. Fill and decap cells are not counted, taps are.
 
-The standard-cell area that sizes the core is derived below from the
-synthesized netlist at 20 rotator iterations.
+The cell area that sizes the core is that of the final base layout of run
+019, which includes the growth after placement that run measured (386,870
+um2 placed, 1.4% more at the end). Each macro keeps 703.10 x 420.54 um with
+its halos, and the east column's outer halos lie outside the core.
 
 ===============================================  ==============
-Item                                             Area (um2)
+Item                                             Value
 ===============================================  ==============
-Synthesized cells (25,277 cells)                 271,909
-Scan flip-flops, measured after the swap         36,631
-Placement repair, measured                       65,663
-Clock tree and later repair, 5% allowance        18,710
-Tap cells, 1.5% of the free area                 14,625
-Total                                            407,538
-Free area at 42%                                 970,300
+Standard cells and taps, run 019 final layout    392,212 um2
+Free area for 42.0%                              933,838 um2
+Macros with halos, inside the core               2,061,366 um2
+Core area for 42.0%                              2,995,204 um2
 ===============================================  ==============
 
-Rounded to whole sites and rows, the two outlines have the sizes below. The
-shorter outline gives up a full-width north strip of 21 rows (57.12 um), the
-whole number of rows nearest one eighth of the free area (121,900 um2), and
-its utilization rises to 48%.
+The height is set by the shorter outline. Its west column stacks three
+macros (1249.62 um) and needs at least 83.18 um of gaps (see Macros below).
+The north gap above RB1 carried 35 wires on 37 tracks at its fullest cut in
+the shorter outline of run 020 (95%), so the shorter core takes one row more:
+491 rows (1335.52 um), with 85.90 um of gaps. The north strip is the whole
+number of rows nearest one eighth of the base outline's free area: 948,118 /
+8 = 118,515 um2 is 20.1 rows of the core's width, so the strip is 20 rows
+(54.40 um). The base core is therefore 511 rows (1389.92 um) high.
 
-===================  =======================  =======================
-Item                 Base                     Shorter
-===================  =======================  =======================
-Core (um)            2184.54 x 1389.92        2184.54 x 1332.80
-Die (um)             2204.78 x 1406.24        2204.78 x 1349.12
-Aspect ratio         1.57                     1.64
-Free area (um2)      974,975                  850,194
-===================  =======================  =======================
+The width then follows from the area, 2,995,204 / 1389.92 = 2154.9 um,
+against 2184.54 um for three macro columns with the strip and channels of
+run 019. The routed layouts of runs 019 and 020 were cut every 10 um across
+each strip and channel, and the wires crossing each cut were counted against
+its tracks (``scripts/gap_wires.py``). Only the west strip (31% to 33% of its
+tracks used at the median cut) and the west channel (44% to 61%) had room.
+The west strip gives 13.80 um and the west channel 5.52 um, for a core of
+2165.22 um. A west channel narrowed by 10.12 um overflowed by 922 at global
+route in the shorter outline, so no more width is taken, and the base
+outline lands near 41.4% rather than 42.0%.
 
-The die adds 10.12 um on the west and east and 8.16 um on the south and north
-for the pins. West, east and south pins stand at the same positions in both
-outlines. North pins keep their order and x positions and move down by the
-strip.
+==============================  =============  =============  ==============
+Item                            Run 019        Base           Shorter
+==============================  =============  =============  ==============
+West strip (um)                 40.02          26.22          26.22
+West channel (um)               60.26          54.74          54.74
+Centre-east channel (um)        34.96          34.96          34.96
+Core (um)                       2184.54 x      2165.22 x      2165.22 x
+                                1389.92        1389.92        1335.52
+Die (um)                        2204.78 x      2174.42 x      2174.42 x
+                                1406.24        1406.24        1351.84
+Die area (um2)                  3,100,450      3,057,716      2,939,468
+Aspect ratio of the core        1.57           1.56           1.62
+Free area (um2)                 974,975        948,118        830,330
+Utilization at 392,212 um2      40.2%          41.4%          47.2%
+==============================  =============  =============  ==============
+
+The die area of the base outline must not exceed 3,060,000 um2. The shorter
+outline's limit is that less the north strip across the die's width,
+3,060,000 - 2174.42 x 54.40 = 2,941,711 um2.
+
+The die adds 4.60 um on the west and east and 8.16 um on the south and north
+for the pins, less than before on the west and east so that the die stays
+within its limit below. The south margin is three rows, so that the core starts on the
+die's row grid and the south macro row and RB0 stand on the routing grid with
+the least strip under them. West, east and south pins stand at the same
+positions in both outlines. North pins keep their order and x positions and
+move down by the strip.
 
 Macros
 ------
@@ -461,25 +488,45 @@ PI3     East column, north         R0           Port 0 at the corridor
 ======  =========================  ===========  ==================================
 
 The three macros of the west column (1249.62 um) leave 140.30 um in the base
-and 83.18 um in the shorter outline. The gaps are shared by what faces them.
+and 85.90 um in the shorter outline. Each macro's top edge stands 0.8 um
+above a boundary of the 6.9 um global routing cells, so a gap between two
+macros of the column takes values 6.9 um apart.
 
-========================  ========  ========  ====================================
-Gap                       Base      Shorter   Holds
-========================  ========  ========  ====================================
-Below RB0                 10.80     10.80     2 um halo, one row of read buffers
-Between RB0 and RT        31.96     31.96     Write port of RB0, read data of RT,
-                                              wires to the corridor
-Between RT and RB1        87.16     31.96     Write port of RT, read data of RB1,
-                                              wires to the corridor
-Above RB1                 10.38     8.46      Write port of RB1, no rows
-========================  ========  ========  ====================================
+Each gap holds its 2 um halos, one row of read buffers where read pins face
+it, and the wires that cross it between the west strip and the corridor. The
+crossing wires were counted on the routed shorter layout of run 019 at the
+fullest cut line of each gap (``scripts/gap_wires.py``), and each gap keeps
+at least a quarter of its met1 and met3 tracks free there. A channel of 25.06
+um between RB0 and RT used 93% of its tracks in run 020 and left slews of up
+to 3.39 ns on RB0's write pins after detailed routing.
+
+========================  ========  ========  ============  ========  ====================================
+Gap                       Base      Shorter   Wires, run    Tracks,   Holds
+                                              019 shorter   run 019
+========================  ========  ========  ============  ========  ====================================
+Below RB0                 10.80     10.80     24            48        2 um halo, one row of read buffers
+Between RB0 and RT        31.96     31.96     91            141       Write port of RB0, read data of RT,
+                                                                      wires to the corridor
+Between RT and RB1        87.16     31.96     93            141       Write port of RT, read data of RB1,
+                                                                      wires to the corridor
+Above RB1                 10.38     11.18     30            37        Write port of RB1 and, at its east
+                                                                      end, wires of the north pins; no
+                                                                      rows
+========================  ========  ========  ============  ========  ====================================
+
+The gap above RB1 holds RB1's write port and, at its east end, the north
+pins' wires. At 8.46 um it used 81% of its tracks in run 019 and 95% in run
+020, so the shorter outline's extra row goes to it.
 
 Every face with read pins keeps a 2 um halo and one row of read buffers, with
 a ``buf_4`` beside each read pin, so each read bit is buffered within 50 um
 of its pin and loads the pin with under 5 fF against its 27.56 fF limit. Other
 faces keep 10 um halos. The channels between facing macros carry soft
 placement blockages, except the north 120 um of the west channel, which holds
-the control port's registers under the north pins.
+the control port's registers under the north pins. So do the strips between
+the east column and the south and north core edges: the east column stands
+flush with the core's east edge, and logic there could reach the corridor
+only round a macro.
 
 Corridor
 --------

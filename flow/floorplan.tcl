@@ -160,6 +160,17 @@ foreach first $placed_macros {
   }
 }
 
+# The strips between the east column and the south and north core edges are
+# kept from global placement too. The east column stands flush with the core's
+# east edge, so logic there reaches the corridor only round a 417 um macro
+# through the centre-east channel: in the shorter outline of run 020 eight
+# such nets of about 450 um were routed over 1,800 um, and kept their slew
+# violations through three ECO rounds.
+set strip_x_lo [expr {$column_x(east) - 10.0}]
+set south_row_bottom [expr {$row_top(south) - $macro_height}]
+create_blockage -soft -region [list $strip_x_lo $core_lly $core_urx [expr {$south_row_bottom - 2}]]
+create_blockage -soft -region [list $strip_x_lo [expr {$row_top(north) + 2}] $core_urx $core_ury]
+
 # ----------------------------------------------------------------------------
 # West column rows
 # ----------------------------------------------------------------------------

@@ -4,22 +4,22 @@
 # Sizes are in um. Widths are whole sites (0.46 um) and heights whole rows
 # (2.72 um).
 #
-# The base core is sized for 407,500 um2 of standard cells at 42% of the
-# area that macros and halos leave free (975,000 um2). The cell area counts
-# the 271,909 um2 of the synthesis at 20 rotator iterations (25,277 cells),
-# 36,631 um2 more for the scan flops and 65,663 um2 of placement repair,
-# both measured on that netlist, 5% of that total for the clock tree and the
-# repairs that follow, and taps at 1.5% of the free area. The width is set by
-# the three macro columns, so the height takes the growth. The shorter
-# outline gives up a north strip of one eighth of the free area, 21 rows.
+# The base core is sized for 42% of the area that macros and halos leave
+# free, with the 392,212 um2 of standard cells and taps of run 019's final
+# base layout (933,838 um2 free). Its height is set by the shorter outline:
+# the west column of that outline needs 85.90 um of gaps, and the north strip
+# is the whole number of rows nearest one eighth of the free area (20 rows),
+# so the base core is 511 rows high. The width is then taken from the west
+# strip and the west channel, the passages with room on the routed layouts.
+# The specification derives each size.
 
 # The die is the core plus a margin for the pins. The margin below the core
 # is a whole number of rows, since the core starts on the die's row grid, and
 # puts the south macro row on the routing grid with the least strip under it.
-set outline(core_width)       2184.54
+set outline(core_width)       2165.22
 set outline(core_height)      1389.92
-set outline(short_strip)        57.12
-set outline(margin_x)           10.12
+set outline(short_strip)        54.40
+set outline(margin_x)            4.60
 set outline(margin_y)            8.16
 
 # Strips and channels. The west strip and the west channel are measured from
@@ -28,8 +28,8 @@ set outline(margin_y)            8.16
 # cutting dropped a strip of four rows there and kept one of five, so each
 # strip holds its 2 um halo and five rows. The channel between the centre
 # and east columns takes what is left.
-set outline(west_strip)         40.02
-set outline(west_channel)       60.26
+set outline(west_strip)         26.22
+set outline(west_channel)       54.74
 set outline(south_strip)        15.60
 set outline(north_strip)        15.60
 
@@ -49,7 +49,7 @@ set outline(upper_channel)      31.96
 set outline(west_north_gap)      8.40
 
 # Utilization target on the free area, and the growth still to come after
-# placement, in points
+# placement, in points (0.6 to 2.4 in runs 019 and 020)
 set outline(target_util,base)   42.0
 set outline(target_util,short)  48.0
-set outline(growth_allowance)    5.0
+set outline(growth_allowance)    3.0

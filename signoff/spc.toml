@@ -87,22 +87,22 @@ reason = "every register access is a 32-bit word, so the byte offset of each add
 # The west and east ends of every met5 strap, on the strap's centre line
 [power]
 sources.vccd1 = [
-  ["met5", 1.6, 86.7], ["met5", 2203.18, 86.7],
-  ["met5", 1.6, 266.7], ["met5", 2203.18, 266.7],
-  ["met5", 1.6, 446.7], ["met5", 2203.18, 446.7],
-  ["met5", 1.6, 626.7], ["met5", 2203.18, 626.7],
-  ["met5", 1.6, 806.7], ["met5", 2203.18, 806.7],
-  ["met5", 1.6, 986.7], ["met5", 2203.18, 986.7],
-  ["met5", 1.6, 1166.7], ["met5", 2203.18, 1166.7],
-  ["met5", 1.6, 1346.7], ["met5", 2203.18, 1346.7],
+  ["met5", 1.6, 86.7], ["met5", 2172.82, 86.7],
+  ["met5", 1.6, 266.7], ["met5", 2172.82, 266.7],
+  ["met5", 1.6, 446.7], ["met5", 2172.82, 446.7],
+  ["met5", 1.6, 626.7], ["met5", 2172.82, 626.7],
+  ["met5", 1.6, 806.7], ["met5", 2172.82, 806.7],
+  ["met5", 1.6, 986.7], ["met5", 2172.82, 986.7],
+  ["met5", 1.6, 1166.7], ["met5", 2172.82, 1166.7],
+  ["met5", 1.6, 1346.7], ["met5", 2172.82, 1346.7],
 ]
 sources.vssd1 = [
-  ["met5", 1.6, 93.5], ["met5", 2203.18, 93.5],
-  ["met5", 1.6, 273.5], ["met5", 2203.18, 273.5],
-  ["met5", 1.6, 453.5], ["met5", 2203.18, 453.5],
-  ["met5", 1.6, 633.5], ["met5", 2203.18, 633.5],
-  ["met5", 1.6, 813.5], ["met5", 2203.18, 813.5],
-  ["met5", 1.6, 993.5], ["met5", 2203.18, 993.5],
-  ["met5", 1.6, 1173.5], ["met5", 2203.18, 1173.5],
-  ["met5", 1.6, 1353.5], ["met5", 2203.18, 1353.5],
+  ["met5", 1.6, 93.5], ["met5", 2172.82, 93.5],
+  ["met5", 1.6, 273.5], ["met5", 2172.82, 273.5],
+  ["met5", 1.6, 453.5], ["met5", 2172.82, 453.5],
+  ["met5", 1.6, 633.5], ["met5", 2172.82, 633.5],
+  ["met5", 1.6, 813.5], ["met5", 2172.82, 813.5],
+  ["met5", 1.6, 993.5], ["met5", 2172.82, 993.5],
+  ["met5", 1.6, 1173.5], ["met5", 2172.82, 1173.5],
+  ["met5", 1.6, 1353.5], ["met5", 2172.82, 1353.5],
 ]
