@@ -22,7 +22,7 @@ include flow/handoff.mk
 
 .PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short \
         signoff-scripts check_final picture integration-figures integration-figures-bad \
-        rebuild-check rebuild-check-bad
+        rebuild-check rebuild-check-bad paths paths-bad sram-hold sram-hold-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -34,7 +34,7 @@ include flow/handoff.mk
 # rebuild check. Each project check also runs once on its bad input, where it
 # must fail.
 test: model-test cases-check function xcheck xcheck-bad synth equiv flow_ci \
-      early check_floorplan_rotated scan-sim scan-sim-bad rebuild-check rebuild-check-bad
+      early check_floorplan_rotated scan-sim scan-sim-bad paths-bad rebuild-check rebuild-check-bad
 	@echo "all checks passed"
 
 # ----------------------------------------------------------------------------
@@ -81,6 +81,44 @@ signoff-scripts: compare_pins xcheck
 	$(MAKE) integration-figures OUTLINE=base
 	$(MAKE) integration-figures OUTLINE=short
 	$(MAKE) integration-figures-bad
+	$(MAKE) paths
+	$(MAKE) sram-hold OUTLINE=base
+	$(MAKE) sram-hold OUTLINE=short
+	$(MAKE) sram-hold-bad OUTLINE=base
+
+# Hold slack at the SRAM input pins at the slow and fast corners, each in a
+# session of its own with sign-off's parasitics
+sram_hold_corner = CORNER=$(1) RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECK_SDC=$(2) \
+  SPEF=$(PARASITICS_DIR)/$(CORNER_LIBRARY_$(1)).spef HOLD_OUT=$(RUN_DIR)/reports/sram_hold_$(1).txt \
+  $(PNR_RUN) scripts/sram_hold.tcl > $(RUN_DIR)/logs/sram_hold_$(1).log 2>&1
+
+sram-hold: scripts/sram_hold.tcl
+	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	$(call sram_hold_corner,slow,$(SDC)) || { tail -5 $(RUN_DIR)/logs/sram_hold_slow.log; exit 1; }
+	$(call sram_hold_corner,fast,$(SDC)) || { tail -5 $(RUN_DIR)/logs/sram_hold_fast.log; exit 1; }
+	tail -n 1 $(RUN_DIR)/reports/sram_hold_slow.txt $(RUN_DIR)/reports/sram_hold_fast.txt
+
+# The report must fail under constraints that time no path into the SRAMs
+sram-hold-bad: scripts/sram_hold.tcl
+	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	echo 'set_load 0.010 [all_outputs]' > $(RUN_DIR)/reports/no_clock.sdc
+	! CORNER=fast RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECK_SDC=$(RUN_DIR)/reports/no_clock.sdc \
+	  SPEF=$(PARASITICS_DIR)/$(CORNER_LIBRARY_fast).spef HOLD_OUT=$(RUN_DIR)/reports/sram_hold_bad.txt \
+	  $(PNR_RUN) scripts/sram_hold.tcl > $(RUN_DIR)/logs/sram_hold_bad.log 2>&1
+	grep -q 'no hold path' $(RUN_DIR)/logs/sram_hold_bad.log
+
+# Worst setup path at the slow corner and worst hold path at the fast corner
+# of each outline in functional mode, from the sign-off reports
+WORST_PATH_REPORTS = $(foreach name,spc spc_short,\
+  $(SIGNOFF_OUT)/$(name)/timing/func/ss_100C_1v60/setup.rpt \
+  $(SIGNOFF_OUT)/$(name)/timing/func/ff_n40C_1v95/hold.rpt)
+
+paths: scripts/worst_paths.py
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATH_REPORTS)
+
+# The summary must fail on a file that holds no timing path
+paths-bad: scripts/worst_paths.py
+	! $(PYTHON) scripts/worst_paths.py README.md
 
 # The floorplan targets on the final layout of one outline
 check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl scripts/scan_trace.tcl

@@ -63,7 +63,12 @@ foreach line [lrange $lines 1 end] {
   incr listed
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} { error "unparsed annotation report line: $line" }
-  if {[sta::is_clock $pin]} { lappend bare_clock_drivers $name }
+  # An antenna load's output drives nothing, even on a clock net
+  set driven 0
+  foreach net [get_nets -quiet -of_objects [get_pins $name]] {
+    incr driven [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  }
+  if {[sta::is_clock $pin] && $driven > 0} { lappend bare_clock_drivers $name }
 }
 if {$listed < $unannotated} {
   error "annotation report lists $listed of $unannotated unannotated drivers"
