@@ -64,8 +64,12 @@ early: $(DESIGN_DIR)/base/3_place.def
 
 # Both outlines from the frozen netlist to GDS, the sign-off command on each,
 # then the project's own checks of the final layouts: the floorplan targets,
-# the pin comparison, the scan shift simulation and the four-state check.
-signoff: signoff-base signoff-short signoff-scripts
+# the pin comparison, the scan shift simulation, the four-state check, the
+# integration figures, the worst paths and the SRAM hold slack. The checks
+# start once both outlines are signed off, so that make -j2 builds and signs
+# off the two outlines side by side.
+signoff: signoff-base signoff-short
+	$(MAKE) signoff-scripts
 
 signoff-base: $(DESIGN_DIR)/base/final.gds
 	$(SIGNOFF) run signoff/spc.toml --out $(SIGNOFF_OUT)/spc

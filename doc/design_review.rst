@@ -10,7 +10,9 @@ Result
 The plan was reviewed before design work began, against the requirements
 and the plan alone. Each finding below was shown with a failing case. The plan was then corrected, and the
 specification holds the corrected rules. A second reading of the plan found
-cases S1 to S6, which are entered the same way.
+cases S1 to S6, which are entered the same way. Case S7 came from the first
+trial route, and cases F1 to F7 from a review of the implementation after
+both outlines had been signed off once.
 
 Severity is serious where the block would give a wrong image, hang or fail
 sign-off, and minor where a figure could not be judged. The last column names
@@ -104,4 +106,42 @@ S7    At about 25,300 cells the core is  serious   Gaps re-split by what faces t
       shorter outline: 903 overflows,               mirrored so its read data use the     buffer distance, density);
       RT read pins loaded to 60.75 fF               upper channel, north pins kept over   runs 002 and 003
                                                     the west channel
+====  =================================  ========  ====================================  ==========================
+
+Review of the Implementation
+============================
+
+The cases below were found in the landed project after run 019. Each is
+shown by the run or test in the last column.
+
+====  =================================  ========  ====================================  ==========================
+Case  Failing case                       Severity  Fix                                   Covered by
+====  =================================  ========  ====================================  ==========================
+F1    SRAM hold checks derated by 1.10   serious   Hold checks keep the typical value    Sign-off ``slack`` and
+      at every corner, which makes its              (-0.056 ns) at every corner; the      ``sdc`` at ss and ff,
+      negative hold values easier                   fast cells' ratio, which the sign-off run 021
+                                                    command refuses as a relief, is
+                                                    covered by the slack at ff
+F2    Run records give figures but no    minor     Worst setup path at ss and worst      ``make paths``; runs 020
+      paths                                         hold path at ff in each deciding      and 021
+                                                    run, with the stage that dominates
+F3    Stages rebuilt by file dates, so   serious   Each stage depends on content         ``make rebuild-check`` and
+      a new checkout redoes them all                stamps of its inputs                  ``rebuild-check-bad``
+      and an edit with an old date is
+      missed
+F4    Tree, route and ECO stages repeat  minor     One sourced file of modes, corners    ``duplicates`` on flow/
+      their corner and mode set-up                  and cell rules
+F5    Hand-off constraints source the    serious   One stand-alone file per mode, port   ``make handoff-check``
+      sign-off helper by its install                delays resolved to numbers            (equal worst slack to
+      path and a file that is not                                                         1 ps at ss and ff)
+      handed off
+F6    Integration notes put the input    minor     Budgets stated at the pins;           Integration Notes,
+      budget at the registers and give              insertion delays per corner given     sections 3 and 4;
+      no insertion delays                           in the notes                          ``make integration-figures``
+F7    The outline missed 42% by 1.8      serious   Outline sized from run 019's final    Floorplan check of the
+      points and lacks a die-area goal              cell area: 85.90 um of west column    final layouts, sign-off
+                                                    gaps in the shorter outline, base     ``goals``; runs 020, 021
+                                                    511 rows high, core 19.32 um
+                                                    narrower, soft blockages over the
+                                                    east column's strips
 ====  =================================  ========  ====================================  ==========================

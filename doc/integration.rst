@@ -63,20 +63,20 @@ Outlines
 ========
 
 Both outlines are rectangles whose origin is the south-west corner of the
-die. The core is inset by 10.12 um on the west and east and by 8.16 um on the
-south and north. Their sizes are given below (run 019).
+die. The core is inset by 4.60 um on the west and east and by 8.16 um on the
+south and north. Their sizes are given below (run 021).
 
 =======================  =======================  =======================
 Item                     Base                     Shorter
 =======================  =======================  =======================
-Die (um)                 2204.78 x 1406.24        2204.78 x 1349.12
-Core (um)                2184.54 x 1389.92        2184.54 x 1332.80
-Core origin (um)         (10.12, 8.16)            (10.12, 8.16)
-Die area (um2)           3,100,450                2,974,513
+Die (um)                 2174.42 x 1406.24        2174.42 x 1351.84
+Core (um)                2165.22 x 1389.92        2165.22 x 1335.52
+Core origin (um)         (4.60, 8.16)             (4.60, 8.16)
+Die area (um2)           3,057,756                2,939,468
 =======================  =======================  =======================
 
-The shorter outline is the base outline less a north strip of 21 rows
-(57.12 um) across the full width. The macros and cells of the north part of
+The shorter outline is the base outline less a north strip of 20 rows
+(54.40 um) across the full width. The macros and cells of the north part of
 the block move down with the edge, so the shorter outline is a separate
 layout and not a cut of the base one.
 
@@ -90,19 +90,19 @@ centres along the edge, from the die origin.
 Edge   Pins   Layer  Centres (um)            Ports
 =====  =====  =====  ======================  =========================================
 West   66     met3   y 587.18 to 763.98      ``in_valid``, ``in_header``, ``in_data``
-East   66     met3   y 583.78 to 760.58      ``out_valid``, ``out_header``,
+East   66     met3   y 587.18 to 763.98      ``out_valid``, ``out_header``,
                                              ``out_data``
-South  22     met2   x 744.05 to 782.69      Clocks, resets, ``scan_*``
-North  106    met2   x 686.55 to 783.15      ``s_axi_*`` except the clock and reset
+South  22     met2   x 721.97 to 760.61      Clocks, resets, ``scan_*``
+North  106    met2   x 661.71 to 758.31      ``s_axi_*`` except the clock and reset
 =====  =====  =====  ======================  =========================================
 
 The west, east and south pins have the same layer, shape and position in
 both outlines. The north pins keep their layer, shape, order and x position
-and stand 57.12 um lower in the shorter outline, at the die edge in each
+and stand 54.40 um lower in the shorter outline, at the die edge in each
 case. Their shapes reach from y 1405.75 to 1406.24 um in the base outline and
-from y 1348.63 to 1349.12 um in the shorter outline. The final layouts of
-run 019 were compared pin by pin, and all 260 signal pins follow these rules.
-The control port's wiring at chip level must therefore end 57.12 um lower
+from y 1351.35 to 1351.84 um in the shorter outline. The final layouts of
+run 021 were compared pin by pin, and all 260 signal pins follow these rules.
+The control port's wiring at chip level must therefore end 54.40 um lower
 when the shorter outline is used, and the other signal wiring needs no
 change.
 
@@ -137,30 +137,30 @@ either side of it. The sinks are the registers, the clock inputs of the
 clock gates and the clock pins of the seven SRAMs.
 
 The insertion delays of the base outline are given below, as minimum, mean
-and maximum in ns (run 019).
+and maximum in ns (run 021).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,703  2.990 / 3.034 / 3.119   1.671 / 1.697 / 1.762   1.104 / 1.127 / 1.178
-``clk``, clock gates              19     1.284 / 2.129 / 2.469   0.737 / 1.198 / 1.384   0.490 / 0.792 / 0.913
-``clk``, SRAM clock pins          14     3.010 / 3.052 / 3.134   1.691 / 1.719 / 1.764   1.123 / 1.142 / 1.174
-``s_axi_aclk``, registers         1,152  3.107 / 3.130 / 3.178   1.716 / 1.728 / 1.752   1.148 / 1.156 / 1.171
-Skew, mean register arrival              +0.096                  +0.031                  +0.029
+``clk``, registers                4,703  2.989 / 3.031 / 3.258   1.663 / 1.692 / 1.814   1.098 / 1.129 / 1.193
+``clk``, clock gates              19     1.237 / 2.167 / 2.455   0.706 / 1.201 / 1.357   0.476 / 0.794 / 0.898
+``clk``, SRAM clock pins          14     3.005 / 3.164 / 3.263   1.685 / 1.769 / 1.836   1.124 / 1.170 / 1.208
+``s_axi_aclk``, registers         1,152  3.219 / 3.247 / 3.315   1.783 / 1.798 / 1.836   1.190 / 1.200 / 1.224
+Skew, mean register arrival              +0.216                  +0.106                  +0.071
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
 The insertion delays of the shorter outline are given below in the same
-form (run 019).
+form (run 021).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,703  3.653 / 3.725 / 3.986   2.037 / 2.092 / 2.237   1.352 / 1.393 / 1.475
-``clk``, clock gates              19     1.674 / 2.889 / 3.286   0.955 / 1.622 / 1.842   0.635 / 1.072 / 1.218
-``clk``, SRAM clock pins          14     3.559 / 3.861 / 4.023   2.026 / 2.167 / 2.241   1.351 / 1.430 / 1.470
-``s_axi_aclk``, registers         1,152  3.831 / 3.879 / 4.017   2.107 / 2.137 / 2.197   1.397 / 1.419 / 1.443
-Skew, mean register arrival              +0.153                  +0.045                  +0.026
+``clk``, registers                4,703  3.067 / 3.129 / 3.420   1.726 / 1.759 / 1.910   1.148 / 1.169 / 1.255
+``clk``, clock gates              19     1.328 / 2.275 / 2.619   0.764 / 1.285 / 1.476   0.511 / 0.849 / 0.972
+``clk``, SRAM clock pins          14     3.164 / 3.302 / 3.465   1.792 / 1.861 / 1.935   1.192 / 1.225 / 1.269
+``s_axi_aclk``, registers         1,152  3.120 / 3.148 / 3.171   1.724 / 1.745 / 1.755   1.145 / 1.162 / 1.171
+Skew, mean register arrival              +0.019                  -0.014                  -0.007
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
@@ -270,7 +270,7 @@ header of each file lists the reference registers and their arrivals.
 An output delay also takes the clock reconvergence credit that the block's
 timing gives the worst path to that output, since the launching register
 shares part of its clock path with the reference register. The credit is
-up to 0.33 ns in the final layouts of run 019. At the chip level the shared
+up to 0.33 ns in the final layouts of run 019 (the hand-off check of run 021 repeats the comparison). At the chip level the shared
 path ends at the block's clock port, so output paths of the block read up to
 that much worse there than in the block's own timing.
 
@@ -300,7 +300,7 @@ The chip must place the block so that its strap tracks fall at the y
 positions below from the block's origin, and the chip's met5 straps on those
 tracks then merge with the block's.
 
-The strap centres of both outlines are listed below (run 019).
+The strap centres of both outlines are listed below (run 021).
 
 ======  ===============  ===============  ====================  ====================
 Pair    ``vccd1`` (um)   ``vssd1`` (um)   Base                  Shorter
@@ -315,7 +315,7 @@ Pair    ``vccd1`` (um)   ``vssd1`` (um)   Base                  Shorter
 8       1346.70          1353.50          present               none
 ======  ===============  ===============  ====================  ====================
 
-Every strap spans the die from x 0.00 to 2204.78 um. In the shorter outline
+Every strap spans the die from x 0.00 to 2174.42 um. In the shorter outline
 the chip's eighth pair has no block strap. Its ``vccd1`` strap (y 1345.10 to
 1348.30 um) lies inside the block's outline, so the chip must end that strap
 at the block's west and east edges.
@@ -324,13 +324,13 @@ The block keeps the static drop within 3% of the 1.80 V supply (54 mV) on
 each rail, with feed points only at the west and east ends of every strap
 and each SRAM counted at 6 mW. That 3% is the block's share of the chip's
 drop budget, since the chip grid's own drop adds to it. The drops reached are
-given below (run 019).
+given below (run 021).
 
 =========================  ==============  ==============
 Rail                       Base            Shorter
 =========================  ==============  ==============
-``vccd1``                  1.95%           2.02%
-``vssd1``                  1.98%           2.07%
+``vccd1``                  2.82%           1.96%
+``vssd1``                  2.87%           2.00%
 =========================  ==============  ==============
 
 Signals use met1 to met4 only. met5 above the block carries nothing but the
@@ -345,7 +345,7 @@ high shifts the eight chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
 runs at 40.0 ns, and in shift mode all inputs and outputs have an external
 budget of 16.0 ns from the ``clk`` edge. No chain inverts its data.
 
-The chains are listed below (run 019). Each stays within one clock domain.
+The chains are listed below (run 021). Each stays within one clock domain.
 The chains are stitched by location in each outline, so the flops of a chain
 differ between the outlines, but the lengths and ports are the same in both.
 All scan ports are on the south edge.
@@ -354,14 +354,14 @@ All scan ports are on the south edge.
 Chain  Domain          Flops   ``scan_in`` at   ``scan_out`` at
                                 x (um)           x (um)
 =====  ==============  ======  ===============  ================
-0      Core            783     744.05           769.81
-1      Core            784     745.89           771.65
-2      Core            784     747.73           773.49
-3      Core            784     749.57           775.33
-4      Core            784     751.41           777.17
-5      Core            784     753.25           779.01
-6      Control port    576     755.09           780.85
-7      Control port    576     756.93           782.69
+0      Core            783     721.97           747.73
+1      Core            784     723.81           749.57
+2      Core            784     725.65           751.41
+3      Core            784     727.49           753.25
+4      Core            784     729.33           755.09
+5      Core            784     731.17           756.93
+6      Control port    576     733.01           758.77
+7      Control port    576     734.85           760.61
 =====  ==============  ======  ===============  ================
 
 The chains hold all 5,855 flip-flops. A shift of the longest chain takes 784

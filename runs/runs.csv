@@ -25,3 +25,8 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 018_signoff_short_frozen_ports,2026-12-20,6f285c7,short,final (full sign-off: PASS),+0.504,0.000,+0.104,0,0,377249
 019_signoff_read_buffers_fixed,2026-12-20,4c53930,base,final (full sign-off: PASS),+0.556,0.000,+0.112,0,0,377719
 019_signoff_read_buffers_fixed,2026-12-20,4c53930,short,final (full sign-off: PASS),+0.631,0.000,+0.104,0,0,393066
+020_outline_third_attempt (T2),2026-12-21,e698de2,base,final (flow extraction; outline of the trial),+0.990,0.000,+0.129,0,0,
+020_outline_third_attempt (T2),2026-12-21,e698de2,short,final (flow extraction; outline of the trial),-0.851,,+0.124,0,0,
+020_outline_third_attempt (U2),2026-12-21,110c035,base,final (full sign-off: FAIL electrical sdc goals; outline of the trial),,,,0,0,
+021_signoff_new_outline,2026-12-21,f8e9044,base,final (full sign-off: PASS),+0.267,0.000,+0.125,0,0,379841
+021_signoff_new_outline,2026-12-21,f8e9044,short,final (full sign-off: PASS),+1.028,0.000,+0.123,0,0,386512

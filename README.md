@@ -15,63 +15,65 @@ outlines from one frozen netlist.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run that made it (`runs/runs.csv` gives each run's commit). Timing and power figures rest on the
-SRAM's typical-only model (derated as the constraints say) and are estimates
-for the SRAM paths.
+measured, with the run that made it (`runs/runs.csv` gives each run's
+commit). Timing and power figures of paths through the SRAMs rest on their
+typical-only model, derated as the constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Sign-off verdict (`signoff run`) | SIGNOFF PASS | PASS | PASS | 019 |
-| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.556 ns | +0.631 ns | 019 |
-| Scan shift at 40.0 ns, setup slack at ss | slack >= 0 | +11.854 ns | +12.467 ns | 019 |
-| Hold slack, worst mode and corner (ff) | >= 0 | +0.112 ns | +0.104 ns | 019 |
-| TNS, every mode and corner | 0 | 0 | 0 | 019 |
-| Uncertainty setup / hold, 5% OCV | 0.36 / 0.05 ns | in the SDC | in the SDC | 019 (sdc check) |
-| Port budgets (in 5.4, out 6.0, AXI 9.6 ns, test 40%) | met | met | met | 019 (slack, sdc) |
-| Clock slew at typical | <= 150 ps | 107 ps | 127 ps | 019 |
-| Static IR drop, vccd1 / vssd1, end-fed met5 straps, 6 mW per SRAM | <= 3% | 1.95% / 1.98% | 2.02% / 2.07% | 019 |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | 019 (routing) |
-| DRC / LVS / antennas / router violations | 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 019 |
-| Throughput (FIGURE line_cycles) | one line per 257 cycles | 257 | 257 | bench, 019 |
-| Latency (FIGURE latency_cycles) | <= 274 cycles | 267 | 267 | bench, 019 |
-| Outline aspect ratio | about 1.6:1 | 1.57 | 1.64 | check_final |
-| Utilization of the free area, final layout | 42% / 48% | 40.23% (open) | 47.77% | check_final, 019 |
-| SRAM read pins buffered within 50 um | every pin | 224 of 224 | 224 of 224 | check_final, 019 |
-| Pins of the shorter outline against the base | equal, north moved down | | pass (260 pins) | compare_pins |
-| Scan shift through eight chains, final layout | pass | pass | pass | scan-sim, 019 |
-| Coverage, lines and branches | >= 90% | pass | pass | 019 |
-| Mutants caught | 85% / 70% | pass (1 survivor) | pass | 019 |
+| Sign-off verdict (`signoff run`) | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | 021 |
+| Die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 021 |
+| Die | about 1.6:1 | 2174.42 x 1406.24 um | 2174.42 x 1351.84 um | 021 |
+| Core aspect ratio | 1.5 to 1.75 | 1.558 | 1.621 | 021 (check_final) |
+| Utilization of the free area, final layout | 42% / 48%, each +-1 | 41.56% | 48.11% | 021 (check_final) |
+| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.267 ns | +1.028 ns | 021 |
+| Setup slack at tt / ff (func) | >= 0 | +3.267 / +3.997 ns | +3.377 / +4.048 ns | 021 |
+| Scan shift at 40.0 ns, setup slack at ss | >= 0 | +12.324 ns | +12.579 ns | 021 |
+| Hold slack at ss / tt / ff (func) | >= 0 | +0.552 / +0.254 / +0.125 ns | +0.349 / +0.190 / +0.123 ns | 021 |
+| Hold slack at ss / tt / ff (shift) | >= 0 | +0.567 / +0.254 / +0.125 ns | +0.349 / +0.190 / +0.123 ns | 021 |
+| TNS, every mode and corner | 0 | 0 | 0 | 021 |
+| Uncertainty setup / hold, 5% OCV | 0.36 / 0.05 ns | in the SDC | in the SDC | 021 (sdc) |
+| Port budgets (in 5.4, out 6.0, AXI 9.6 ns, test 40%) | met | met | met | 021 (slack, sdc) |
+| Clock slew at typical | <= 150 ps | 121 ps | 108 ps | 021 |
+| Static IR drop, vccd1 / vssd1, end-fed met5 straps, 6 mW per SRAM | <= 3% | 2.82% / 2.87% | 1.96% / 2.00% | 021 |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | 021 (routing) |
+| DRC / LVS / antennas / router violations | 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 021 |
+| Throughput (FIGURE line_cycles) | one line per 257 cycles | 257 | 257 | bench, 021 |
+| Latency (FIGURE latency_cycles) | <= 274 cycles | 267 | 267 | bench, 021 |
+| SRAM read pins buffered within 50 um | every pin | 224 of 224 | 224 of 224 | 021 (check_final) |
+| Pins of the shorter outline against the base | equal, north moved down | | pass (260 pins) | 021 (compare_pins) |
+| Scan shift through eight chains, final layout | pass | pass | pass | 021 (scan-sim) |
+| Four-state reset check | pass | pass | same netlist | 021 (xcheck) |
+| Coverage, lines and branches | >= 90% | 99.2% / 98.3% | same | 021 |
+| Mutants caught | 85% / 70% | pass (1 survivor) | same | 021 |
 | Cells (synthesized) | about 36,000 planned, ceiling 72,000 | 25,270 | same netlist | 001 |
-| Power on the workload | reported | 129.6 mW | 131.5 mW | 019 |
-| Die | | 2204.78 x 1406.24 um | 2204.78 x 1349.12 um | 019 |
+| Power on the workload | reported | 130.0 mW | 131.3 mW | 021 |
+| Hand-off views, stand-alone SDC equal to the project's | to 1 ps | pass | pass | 021 (handoff-check) |
 
 ## Status
 
-The RTL is frozen at commit f8a1f8d; later RTL changes need a reason from
-a report, a review or a failing test, recorded in `runs/`. The rotator depth
-is 20 iterations, the legal value nearest the planned size, and the planned
-size is corrected to about 25,300 cells (run 001).
+Both outlines are signed off from the same frozen netlist: each whole
+`signoff run` gives SIGNOFF PASS (run 021), the project's own checks of the
+final layouts pass (floorplan targets, pin comparison, scan shift through
+all eight chains, four-state reset check, SRAM hold slack), and
+`signoff/pending` is empty. The RTL is frozen at commit f8a1f8d, and the
+netlist resynthesized from it is the same file as in runs 001 to 021.
 
-Both outlines pass the sign-off command from the same frozen netlist: each
-whole `signoff run` gives SIGNOFF PASS (run 019). The shorter outline holds
-its ports to that netlist, and the equivalence check proves its logic equal
-to it.
-
-The design is not signed off as a whole, because one of the project's own
-checks of the final layouts stays open (`signoff/pending`): utilization of
-the free area is 40.23% in the base outline against 42%. The shorter
-outline's west column needs 83.18 um of gaps (runs 002 and 003), which sets
-its height and, through the one-eighth strip, the base height. The shorter
-outline reaches 47.77% against 48%.
+The outline was sized again in run 020 from the final cell area of run 019.
+The base outline lands at 41.56% of the free area rather than 42.0%, within
+the specification's tolerance: the shorter outline's west column needs its
+85.90 um of gaps, which fixes the height, and only the west strip and the
+west channel had room to give width (Samarium-SPC Specification, section
+"Outline").
 
 One mutant survives in `spc_reorder` (the pixel beat in the read-schedule
 start): the schedule it starts belongs to a broken line, which writes
 nothing, so no output shows it; a test with a line stopped at the
 schedule-start beat was added and does not catch it. Timing of paths through
 the SRAMs rests on their typical-only views, derated by the standard cells'
-slow-to-typical ratio (2.16) and fast-to-typical ratio (0.57), and is an
-estimate. Flat timing across a hierarchy does not apply, since the block is
-one level.
+slow-to-typical ratio (2.16) and fast-to-typical ratio (0.57) for delays and
+setup, with hold checks at the typical value, and is an estimate. The base
+outline's static drop (2.87% on vssd1) is the figure nearest its limit.
 
 ## Using the repository
 
@@ -83,8 +85,8 @@ It runs the model's self-test and checks that the committed cases are what
 the model writes, the testbench under sign-off with coverage and mutants, the
 four-state reset check, synthesis, equivalence of the netlist with the RTL,
 the base outline through placement with its checks, the early sign-off of
-the placed database, the floorplan check, the scan shift simulation and the
-rebuild check. Each check that the project writes also runs on a bad input on
+the placed database, the floorplan check, the scan shift simulation, the
+worst-path summary and the rebuild check. Each check that the project writes also runs on a bad input on
 which it must fail.
 
 Other targets:
@@ -100,6 +102,8 @@ Other targets:
 | `make integration-figures OUTLINE=base` (or `short`) | Clock insertion delays at three corners, supply straps, pins and scan chains of the final layout, in `build/spc/OUTLINE/reports/` |
 | `make cases` | Testbench cases regenerated from the reference model |
 | `make rebuild-check` | Stages that rerun after date and content edits, with the tools stubbed |
+| `make paths` | Worst setup path at ss and worst hold path at ff of each outline, from the sign-off reports |
+| `make sram-hold OUTLINE=base` | Hold check and slack into each SRAM at the slow and fast corners |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
