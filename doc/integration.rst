@@ -280,7 +280,7 @@ hand-off constraints, in separate sessions at the slow and the fast corner.
 The worst setup slack, the worst hold slack and the worst slack through
 each port must agree to within 1 ps in both modes. The same target checks
 that the abstract's pins match the outline's final layout and the other
-outline's abstract as described in section 1, and that every view loads
+outline's abstract as described in section 2, and that every view loads
 with the kit's cells and SRAM views without an error or an unexplained
 warning.
 
@@ -382,5 +382,5 @@ that covers the following:
 
 The die and core sizes, pin and strap positions, chain lengths and the
 register insertion delays do not depend on the SRAM view. The drop figures of
-section 6 count each SRAM at a fixed 6 mW, which is an allowance and not a
+section 7 count each SRAM at a fixed 6 mW, which is an allowance and not a
 figure of the view.

@@ -532,11 +532,11 @@ Corridor
 --------
 
 The logic corridor lies between the south and north rows of the centre and
-east columns (521.86 um high in the base and 459.76 um in the shorter
+east columns (521.86 um high in the base and 466.66 um in the shorter
 outline) and continues into the west column beside RT. The placer spreads the
 phase generator, both rotator lanes, the merge unit and the register file
 over it. The density of every 100 um region of the corridor stays at or below
-65% after global placement (57.6% worst in the base, 62.9% in the shorter
+65% after global placement (run 021: 57.6% worst in the base, 58.0% in the shorter
 outline). The merge unit sits where the four port 0 corners of the partial
 image macros meet the corridor, at the mouth of the channel between the
 centre and east columns.
@@ -575,16 +575,17 @@ corner are closest, since every path between the domains is timed as a
 synchronous path. The mux is kept as one cell, so that in scan mode every
 control-port register is clocked from ``clk``.
 
-The figures of the base outline's tree stage are listed below (slow corner,
-placement wires).
+The figures of the base outline's tree stage in run 021 are listed below
+(slow corner, placement wires). The insertion delays of the routed layouts
+are given in the Samarium-SPC Integration Notes, section 3.
 
 =============================================  ======================
 Item                                           Value
 =============================================  ======================
-Core tree latency                              2.81 to 2.97 ns
-Control-port tree latency below the mux        2.62 to 2.64 ns
-Mean register arrival, clk / s_axi_aclk        2.93 / 3.01 ns
-SRAM clock pins from the mean arrival          0.00 to +0.08 ns
+Clock buffers (clkbuf_16 / 8 / 4)              211 / 166 / 69
+Buffers below the AXI clock mux                2
+Mean register arrival, clk / s_axi_aclk        3.01 / 3.09 ns
+SRAM clock pins from the mean arrival          -0.02 to +0.17 ns
 =============================================  ======================
 
 Port registers are kept near the mean arrival, so that the port budgets,

@@ -64,7 +64,7 @@ The base outline lands at 41.56% of the free area rather than 42.0%, within
 the specification's tolerance: the shorter outline's west column needs its
 85.90 um of gaps, which fixes the height, and only the west strip and the
 west channel had room to give width (Samarium-SPC Specification, section
-"Outline").
+11, Floorplan).
 
 One mutant survives in `spc_reorder` (the pixel beat in the read-schedule
 start): the schedule it starts belongs to a broken line, which writes
