@@ -270,9 +270,11 @@ header of each file lists the reference registers and their arrivals.
 An output delay also takes the clock reconvergence credit that the block's
 timing gives the worst path to that output, since the launching register
 shares part of its clock path with the reference register. The credit is
-up to 0.33 ns in the final layouts of run 019 (the hand-off check of run 021 repeats the comparison). At the chip level the shared
-path ends at the block's clock port, so output paths of the block read up to
-that much worse there than in the block's own timing.
+up to 0.33 ns in the final layouts of run 019 and was not measured again;
+the hand-off check of run 022 compares the slack through every port. At the
+chip level the shared path ends at the block's clock port, so output paths
+of the block read up to that much worse there than in the block's own
+timing.
 
 ``make handoff-check OUTLINE=base`` (or ``short``) times the final layout
 with its own parasitics under the block's constraints and under the

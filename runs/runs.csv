@@ -30,3 +30,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 020_outline_third_attempt (U2),2026-12-21,110c035,base,final (full sign-off: FAIL electrical sdc goals; outline of the trial),,,,0,0,
 021_signoff_new_outline,2026-12-21,f8e9044,base,final (full sign-off: PASS),+0.267,0.000,+0.125,0,0,379841
 021_signoff_new_outline,2026-12-21,f8e9044,short,final (full sign-off: PASS),+1.028,0.000,+0.123,0,0,386512
+022_release_1_0,2026-12-21,bce15b4,base,final (fresh clone; make signoff and --release: PASS),+0.267,0.000,+0.125,0,0,379841
+022_release_1_0,2026-12-21,bce15b4,short,final (fresh clone; make signoff and --release: PASS),+1.028,0.000,+0.123,0,0,386512

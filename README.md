@@ -16,48 +16,60 @@ outlines from one frozen netlist.
 
 The table gives each target of the specification against the figure
 measured, with the run that made it (`runs/runs.csv` gives each run's
-commit). Timing and power figures of paths through the SRAMs rest on their
+commit). Run 022 is the release run, whose netlist and final DEFs are byte
+for byte those of run 021. Timing and power figures of paths through the SRAMs rest on their
 typical-only model, derated as the constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Sign-off verdict (`signoff run`) | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | 021 |
-| Die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 021 |
-| Die | about 1.6:1 | 2174.42 x 1406.24 um | 2174.42 x 1351.84 um | 021 |
-| Core aspect ratio | 1.5 to 1.75 | 1.558 | 1.621 | 021 (check_final) |
-| Utilization of the free area, final layout | 42% / 48%, each +-1 | 41.56% | 48.11% | 021 (check_final) |
-| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.267 ns | +1.028 ns | 021 |
-| Setup slack at tt / ff (func) | >= 0 | +3.267 / +3.997 ns | +3.377 / +4.048 ns | 021 |
-| Scan shift at 40.0 ns, setup slack at ss | >= 0 | +12.324 ns | +12.579 ns | 021 |
-| Hold slack at ss / tt / ff (func) | >= 0 | +0.552 / +0.254 / +0.125 ns | +0.349 / +0.190 / +0.123 ns | 021 |
-| Hold slack at ss / tt / ff (shift) | >= 0 | +0.567 / +0.254 / +0.125 ns | +0.349 / +0.190 / +0.123 ns | 021 |
-| TNS, every mode and corner | 0 | 0 | 0 | 021 |
-| Uncertainty setup / hold, 5% OCV | 0.36 / 0.05 ns | in the SDC | in the SDC | 021 (sdc) |
-| Port budgets (in 5.4, out 6.0, AXI 9.6 ns, test 40%) | met | met | met | 021 (slack, sdc) |
-| Clock slew at typical | <= 150 ps | 121 ps | 108 ps | 021 |
-| Static IR drop, vccd1 / vssd1, end-fed met5 straps, 6 mW per SRAM | <= 3% | 2.82% / 2.87% | 1.96% / 2.00% | 021 |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | 021 (routing) |
-| DRC / LVS / antennas / router violations | 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 021 |
-| Throughput (FIGURE line_cycles) | one line per 257 cycles | 257 | 257 | bench, 021 |
-| Latency (FIGURE latency_cycles) | <= 274 cycles | 267 | 267 | bench, 021 |
-| SRAM read pins buffered within 50 um | every pin | 224 of 224 | 224 of 224 | 021 (check_final) |
-| Pins of the shorter outline against the base | equal, north moved down | | pass (260 pins) | 021 (compare_pins) |
-| Scan shift through eight chains, final layout | pass | pass | pass | 021 (scan-sim) |
-| Four-state reset check | pass | pass | same netlist | 021 (xcheck) |
-| Coverage, lines and branches | >= 90% | 99.2% / 98.3% | same | 021 |
-| Mutants caught | 85% / 70% | pass (1 survivor) | same | 021 |
+| Sign-off verdict (`signoff run`, and `--release`) | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | 022 |
+| Die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 022 |
+| Die | about 1.6:1 | 2174.42 x 1406.24 um | 2174.42 x 1351.84 um | 022 |
+| Core aspect ratio | 1.5 to 1.75 | 1.558 | 1.621 | 022 (check_final) |
+| Utilization of the free area, final layout | 42% / 48%, each +-1 | 41.56% | 48.11% | 022 (check_final) |
+| Core clock, setup slack at ss 1.60 V 100 C (func) | 12.0 ns, slack >= 0 | +0.267 ns | +1.028 ns | 022 |
+| Setup slack at tt / ff (func) | >= 0 | +3.267 / +3.997 ns | +3.377 / +4.048 ns | 022 |
+| Scan shift at 40.0 ns, setup slack at ss | >= 0 | +12.324 ns | +12.579 ns | 022 |
+| Hold slack at ss / tt / ff (func) | >= 0 | +0.552 / +0.254 / +0.125 ns | +0.349 / +0.190 / +0.123 ns | 022 |
+| Hold slack at ss / tt / ff (shift) | >= 0 | +0.567 / +0.254 / +0.125 ns | +0.349 / +0.190 / +0.123 ns | 022 |
+| TNS, every mode and corner | 0 | 0 | 0 | 022 |
+| Uncertainty setup / hold, 5% OCV | 0.36 / 0.05 ns | in the SDC | in the SDC | 022 (sdc) |
+| Port budgets (in 5.4, out 6.0, AXI 9.6 ns, test 40%) | met | met | met | 022 (slack, sdc) |
+| Clock slew at typical | <= 150 ps | 121 ps | 108 ps | 022 |
+| Static IR drop, vccd1 / vssd1, end-fed met5 straps, 6 mW per SRAM | <= 3% | 2.82% / 2.87% | 1.96% / 2.00% | 022 |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | 022 (routing) |
+| DRC / LVS / antennas / router violations | 0 | 0 / clean / 0 / 0 | 0 / clean / 0 / 0 | 022 |
+| Throughput (FIGURE line_cycles) | one line per 257 cycles | 257 | 257 | bench, 022 |
+| Latency (FIGURE latency_cycles) | <= 274 cycles | 267 | 267 | bench, 022 |
+| SRAM read pins buffered within 50 um | every pin | 224 of 224 | 224 of 224 | 022 (check_final) |
+| Pins of the shorter outline against the base | equal, north moved down | | pass (260 pins) | 022 (compare_pins) |
+| Scan shift through eight chains, final layout | pass | pass | pass | 022 (scan-sim) |
+| Four-state reset check | pass | pass | same netlist | 022 (xcheck) |
+| Coverage, lines and branches | >= 90% | 99.2% / 98.3% | same | 022 |
+| Mutants caught | 85% / 70% | pass (1 survivor) | same | 022 |
 | Cells (synthesized) | about 36,000 planned, ceiling 72,000 | 25,270 | same netlist | 001 |
-| Power on the workload | reported | 130.0 mW | 131.3 mW | 021 |
-| Hand-off views, stand-alone SDC equal to the project's | to 1 ps | pass | pass | 021 (handoff-check) |
+| Power on the workload | reported | 130.0 mW | 131.3 mW | 022 |
+| Hand-off views, stand-alone SDC equal to the project's | to 1 ps | pass | pass | 022 (handoff-check) |
+
+## Release 1.0
+
+Release 1.0 is commit bce15b4. From a fresh clone of it with an empty build
+folder, `make -j2 signoff` rebuilt both outlines to GDS, ran the sign-off
+command on each and then the project's checks of the final layouts, in 51
+minutes with exit 0 (run 022). Both outlines gave SIGNOFF PASS, and
+`signoff run --release` gave SIGNOFF PASS on both configurations, on the
+layouts of run 021, which have the same netlist and final DEFs. The
+hand-off views of both outlines were built and checked in the same clone
+(`make handoff`, `make handoff-check`). Later commits change documents only.
 
 ## Status
 
 Both outlines are signed off from the same frozen netlist: each whole
-`signoff run` gives SIGNOFF PASS (run 021), the project's own checks of the
+`signoff run` gives SIGNOFF PASS (runs 021 and 022), the project's own checks of the
 final layouts pass (floorplan targets, pin comparison, scan shift through
 all eight chains, four-state reset check, SRAM hold slack), and
 `signoff/pending` is empty. The RTL is frozen at commit f8a1f8d, and the
-netlist resynthesized from it is the same file as in runs 001 to 021.
+netlist resynthesized from it is the same file as in runs 001 to 022.
 
 The outline was sized again in run 020 from the final cell area of run 019.
 The base outline lands at 41.56% of the free area rather than 42.0%, within
