@@ -34,7 +34,7 @@ include flow/handoff.mk
 # rebuild check. Each project check also runs once on its bad input, where it
 # must fail.
 test: model-test cases-check function xcheck xcheck-bad synth equiv flow_ci \
-      early check_floorplan_rotated scan-sim scan-sim-bad paths-bad rebuild-check rebuild-check-bad
+      early check_floorplan_rotated check_floorplan_spares scan-sim scan-sim-bad paths-bad rebuild-check rebuild-check-bad
 	@echo "all checks passed"
 
 # ----------------------------------------------------------------------------

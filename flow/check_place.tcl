@@ -9,11 +9,20 @@ set faults {}
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# The spare flops' clock pins are tied low until an ECO uses them, so they
+# are the one kind of unclocked pin that is allowed.
 set setup_report $run_dir/reports/check_setup.rpt
 check_setup -verbose -no_output_delay -multiple_clock -no_clock \
   -unconstrained_endpoints -loops -generated_clocks > $setup_report
-if {[file size $setup_report] > 0} {
-  lappend faults "constraint gaps, see $setup_report"
+set channel [open $setup_report]
+set gaps 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s+spare_\S+_dfrtp_\S+/CLK\s*$} $line]} { continue }
+  if {[regexp {^\s+\S} $line]} { incr gaps }
+}
+close $channel
+if {$gaps > 0} {
+  lappend faults "$gaps constraint gaps, see $setup_report"
 }
 
 # An input without an input delay passes only if some constraint still

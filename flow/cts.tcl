@@ -29,7 +29,8 @@ puts "cell choice: [llength $narrow_ands] and2_0 replaced by and2_1"
 # buffered long tie nets instead, and one such chain, from the south strip to
 # the two constant response outputs, broke the slew limit at sign-off while
 # the timer here saw no transition on it. The buffers behind the tie cells go
-# first.
+# first. Spare cells keep the one tie cell of their cluster, which cannot be
+# touched.
 proc is_buffer {inst} {
   return [regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -37,7 +38,7 @@ proc is_buffer {inst} {
 set tie_buffers {}
 set tie_nets {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} { continue }
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [$inst isDoNotTouch]} { continue }
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
       lappend tie_nets [$iterm getNet]

@@ -25,7 +25,7 @@ TCLSH       ?= tclsh
 # common file that they source, and the SRAM's Liberty.
 STAGE_INPUTS = $(FLOW_SCRIPTS) $(SDC) $(COMMON_SDC) $(SRAM_LIB)
 
-.PHONY: views floorplan scan place check_floorplan check_floorplan_rotated flow_ci \
+.PHONY: views floorplan scan place check_floorplan check_floorplan_rotated check_floorplan_spares flow_ci \
         place_timing route_trial compare_pins compare_pins_moved
 
 # ----------------------------------------------------------------------------
@@ -67,7 +67,7 @@ $(DESIGN_DIR)/%/2_scan.odb: $(call content,$(DESIGN_DIR)/%/1_floorplan.odb $(STA
 	$(call run_stage,flow/scan_swap.tcl,2_scan)
 
 $(DESIGN_DIR)/%/3_place.odb: $(call content,$(DESIGN_DIR)/%/2_scan.odb $(STAGE_INPUTS) \
-    flow/place.tcl flow/scan_stitch.tcl flow/check_place.tcl)
+    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/check_place.tcl)
 	$(call run_stage,flow/place.tcl,3_place)
 
 # Each stage writes its DEF beside its database, for tools that cannot read
@@ -75,7 +75,7 @@ $(DESIGN_DIR)/%/3_place.odb: $(call content,$(DESIGN_DIR)/%/2_scan.odb $(STAGE_I
 $(DESIGN_DIR)/%.def: $(DESIGN_DIR)/%.odb ;
 
 $(DESIGN_DIR)/%/reports/floorplan_check.txt: $(call content,$(DESIGN_DIR)/%/3_place.def $(SRAM_LEF) \
-    scripts/check_floorplan.tcl scripts/scan_trace.tcl flow/outline.tcl)
+    scripts/check_floorplan.tcl scripts/scan_trace.tcl flow/outline.tcl flow/spare_plan.tcl)
 	$(call stage_env,$*) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(@D)/../logs/check_floorplan.log 2>&1 \
 	  || (cat $(@D)/../logs/check_floorplan.log; rm -f $@; exit 1)
@@ -90,6 +90,11 @@ check_floorplan: $(RUN_DIR)/reports/floorplan_check.txt
 # The floorplan check must fail on the placed base design with RT turned
 check_floorplan_rotated: $(DESIGN_DIR)/base/3_place.def
 	PNR_RUN='$(PNR_RUN)' BUILD=$(BUILD) bash tests/check_floorplan_rotated.sh
+
+# The floorplan check must fail on the placed base design with a spare input
+# off its tie net, and with the east clusters' tie cells gone
+check_floorplan_spares: $(DESIGN_DIR)/base/3_place.def
+	PNR_RUN='$(PNR_RUN)' BUILD=$(BUILD) bash tests/check_floorplan_spares.sh
 
 # Continuous integration: the base outline through placement, with its
 # constraint, placement and supply checks, then the floorplan targets

@@ -128,6 +128,11 @@ set_dont_touch [lmap buffer $read_buffers {$buffer getName}]
 puts "read-data buffers: [llength $read_buffers]"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source $flow_dir/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -499,6 +499,95 @@ foreach fault $chain_faults {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each cluster holds the planned kinds and counts and one tie cell, whose low
+# output holds every spare input and nothing else, and each spare output is
+# open. Every row point, sampled every 10 um, lies within the planned reach of
+# a cluster's tie cell.
+source $project_dir/flow/spare_plan.tcl
+
+set expected_kinds [dict create]
+foreach {kind count} $spare_kinds {
+  dict set expected_kinds sky130_fd_sc_hd__$kind $count
+}
+set cluster_kinds [dict create]
+set cluster_points [dict create]
+set spare_faults {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![regexp "^(${spare_prefix}_x\\d+y\\d+)_" [$inst getName] -> cluster]} { continue }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq $spare_tie_master} {
+    lassign [$inst getLocation] x y
+    dict set cluster_points $cluster [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    continue
+  }
+  dict incr cluster_kinds "$cluster [$master getName]"
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK RESET}} { continue }
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+        lappend spare_faults "$pin is not on ${cluster}_low"
+      }
+    } elseif {$net ne "NULL"} {
+      lappend spare_faults "$pin drives [$net getName]"
+    }
+  }
+}
+foreach cluster [dict keys $cluster_points] {
+  dict for {master count} $expected_kinds {
+    set found [expr {[dict exists $cluster_kinds "$cluster $master"] ? [dict get $cluster_kinds "$cluster $master"] : 0}]
+    if {$found != $count} {
+      lappend spare_faults "$cluster has $found of $count $master"
+    }
+  }
+  set tie_net [$block findNet ${cluster}_low]
+  if {$tie_net eq "NULL"} {
+    lappend spare_faults "$cluster has no tie net"
+    continue
+  }
+  foreach iterm [$tie_net getITerms] {
+    set owner [[$iterm getInst] getName]
+    if {![string match ${cluster}_* $owner]} {
+      lappend spare_faults "${cluster}_low reaches $owner"
+    }
+  }
+}
+
+set reach 0.0
+set farthest ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x_lo [expr {[$box xMin] / $dbu}]
+  set x_hi [expr {[$box xMax] / $dbu}]
+  for {set x $x_lo} {$x <= $x_hi + 1e-6} {set x [expr {min($x + 10.0, max($x_hi, $x + 1e-3))}]} {
+    set nearest 1e30
+    foreach point [dict values $cluster_points] {
+      lassign $point cx cy
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [format "%.1f %.1f" $x $y]
+    }
+    if {$x >= $x_hi} { break }
+  }
+}
+result "spare clusters" [dict size $cluster_points] "" [expr {[dict size $cluster_points] > 0}]
+result "spare cells and ties um2" [format %.0f $spare_area] "" 1
+result "spare cluster contents and ties" [llength $spare_faults] 0 [expr {[llength $spare_faults] == 0}]
+result "farthest row point from a cluster um" [format "%.1f at %s" $reach $farthest] \
+  [format "%.0f" $spare_reach] [expr {$reach <= $spare_reach}]
+foreach fault [lrange $spare_faults 0 19] {
+  puts "spares: $fault"
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 set failed 0
