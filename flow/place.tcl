@@ -8,6 +8,35 @@ source $flow_dir/setup.tcl
 
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 
+# First free site at or after x in a row, past the fixed cells in taken
+proc free_site {row x width} {
+  global taken
+  lassign [$row getOrigin] origin y
+  set step [[$row getSite] getWidth]
+  set x [expr {$origin + round(double($x - $origin) / $step) * $step}]
+  set row_end [[$row getBBox] xMax]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        lassign $span lo hi
+        if {$x < $hi && $x + $width > $lo} {
+          set x [expr {$origin + (($hi - $origin + $step - 1) / $step) * $step}]
+          set moved 1
+        }
+      }
+    }
+  }
+  if {$x + $width > $row_end} { return "" }
+  return $x
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source $flow_dir/spares.tcl
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -54,29 +83,6 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
-}
-
-proc free_site {row x width} {
-  global taken
-  lassign [$row getOrigin] origin y
-  set step [[$row getSite] getWidth]
-  set x [expr {$origin + round(double($x - $origin) / $step) * $step}]
-  set row_end [[$row getBBox] xMax]
-  set moved 1
-  while {$moved} {
-    set moved 0
-    if {[dict exists $taken $y]} {
-      foreach span [dict get $taken $y] {
-        lassign $span lo hi
-        if {$x < $hi && $x + $width > $lo} {
-          set x [expr {$origin + (($hi - $origin + $step - 1) / $step) * $step}]
-          set moved 1
-        }
-      }
-    }
-  }
-  if {$x + $width > $row_end} { return "" }
-  return $x
 }
 
 set read_buffers {}
@@ -126,11 +132,6 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [lmap buffer $read_buffers {$buffer getName}]
 puts "read-data buffers: [llength $read_buffers]"
-
-# ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-source $flow_dir/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Electrical repair

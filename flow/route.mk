@@ -52,7 +52,7 @@ $(DESIGN_DIR)/%/5_eco4.odb: $(call content,$(DESIGN_DIR)/%/5_eco3.odb $(MODE_INP
 $(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_eco4.odb $(MODE_INPUTS) flow/eco.tcl)
 	$(call run_timed_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco4 ECO_OUTPUT=5_eco ECO_RESIZE_ONLY=1)
 
-$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(STAGE_INPUTS) flow/finish.tcl)
+$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
 
 $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;

@@ -18,14 +18,16 @@ set spare_kinds {
 set spare_prefix     spare
 set spare_tie_master sky130_fd_sc_hd__conb_1
 
-# The core is cut into tiles, and each tile that holds rows gets one cluster
-# on the row point nearest the tile's centre.
+# The core is cut into tiles, and each tile with room gets one cluster on
+# the allowed row point nearest the tile's centre.
 set spare_tiles(x) 8
 set spare_tiles(y) 5
 
-# Every point of every row lies within this distance (|dx| + |dy|) of a
-# cluster's first cell
-set spare_reach 300.0
+# Every row point where a cluster may stand (spare_start_allowed) lies within
+# this distance (|dx| + |dy|) of a cluster's tie cell, and every other row
+# point within the second.
+set spare_reach        300.0
+set spare_reach_narrow 1200.0
 
 # Cluster name from its tile, and cell names from the cluster
 proc spare_cluster_name {column row} {
@@ -41,4 +43,57 @@ proc spare_cluster_cells {cluster} {
     }
   }
   return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Where a cluster may stand
+# ----------------------------------------------------------------------------
+# A cluster needs a row one and a half clusters long, for its taps. It keeps
+# 40 um from the soft blockages over the passages between facing macros and
+# 20 um from every macro's top and bottom face, whose strips carry the wires
+# along the macros and the read-data buffers. That leaves it in the corridor:
+# clusters in the west strip, the west channel and the north strip beside it
+# moved the logic there and overflowed the shorter outline's global route.
+proc spare_row_need {} {
+  set width 0
+  set cells [concat [list [list tie $::spare_tie_master]] [spare_cluster_cells $::spare_prefix]]
+  foreach cell $cells {
+    incr width [[[ord::get_db] findMaster [lindex $cell 1]] getWidth]
+  }
+  return [expr {round(1.5 * $width)}]
+}
+
+proc spare_keepouts {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set channel_margin [expr {round(40.0 * $dbu)}]
+  set face_margin [expr {round(20.0 * $dbu)}]
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {min([$box dx], [$box dy]) < 5 * $dbu} { continue }
+    lappend keepouts [list [expr {[$box xMin] - $channel_margin}] [expr {[$box yMin] - $channel_margin}] \
+                           [expr {[$box xMax] + $channel_margin}] [expr {[$box yMax] + $channel_margin}]]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} { continue }
+    set box [$inst getBBox]
+    foreach face [list [$box yMin] [$box yMax]] {
+      lappend keepouts [list [$box xMin] [expr {$face - $face_margin}] [$box xMax] [expr {$face + $face_margin}]]
+    }
+  }
+  return $keepouts
+}
+
+# A cluster may start at x in a row when it fits and neither end is in a
+# keep-out
+proc spare_start_allowed {row x keepouts row_need} {
+  set box [$row getBBox]
+  if {$x < [$box xMin] || $x + $row_need > [$box xMax]} { return 0 }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    if {$y < $bottom || $y > $top} { continue }
+    if {($x >= $left && $x <= $right) || ($x + $row_need >= $left && $x + $row_need <= $right)} { return 0 }
+  }
+  return 1
 }

@@ -12,6 +12,12 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Cluster points
 # ----------------------------------------------------------------------------
+# Each tile of the core gets a cluster on the allowed row point nearest its
+# centre (spare_start_allowed).
+set row_need [spare_row_need]
+set keepouts [spare_keepouts $block]
+
+set step [expr {round(10 * $dbu)}]
 set rows [$block getRows]
 set tile_width  [expr {double([$core dx]) / $spare_tiles(x)}]
 set tile_height [expr {double([$core dy]) / $spare_tiles(y)}]
@@ -30,16 +36,15 @@ for {set column 0} {$column < $spare_tiles(x)} {incr column} {
     set best_distance 1e30
     foreach row $rows {
       set box [$row getBBox]
-      set left   [expr {max([$box xMin], $x_lo)}]
-      set right  [expr {min([$box xMax], $x_hi)}]
-      set bottom [expr {max([$box yMin], $y_lo)}]
-      set top    [expr {min([$box yMax], $y_hi)}]
-      if {$left >= $right || $bottom >= $top} { continue }
-      set x [expr {min(max($centre_x, $left), $right)}]
-      set distance [expr {abs($x - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $row $x]
+      set row_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {$row_y < $y_lo || $row_y >= $y_hi} { continue }
+      for {set x [$box xMin]} {$x + $row_need <= [$box xMax]} {incr x $step} {
+        if {$x < $x_lo || $x >= $x_hi || ![spare_start_allowed $row $x $keepouts $row_need]} { continue }
+        set distance [expr {abs($x - $centre_x) + abs($row_y - $centre_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $row $x]
+        }
       }
     }
     if {$best ne ""} {
@@ -51,38 +56,71 @@ for {set column 0} {$column < $spare_tiles(x)} {incr column} {
 # ----------------------------------------------------------------------------
 # Cells and ties
 # ----------------------------------------------------------------------------
-# Each cluster has one tie cell, and every spare input is held low by it. The
-# cells are laid along the cluster's row from its point and legalized with the
-# rest. Outputs stay open until an ECO uses them.
-proc row_site {row x} {
-  lassign [$row getOrigin] origin y
-  set step [[$row getSite] getWidth]
-  return [expr {$origin + round(double($x - $origin) / $step) * $step}]
+# The cells are packed along the cluster's row from its point, past the taps
+# (free_site of the placement stage), and go on in the row above where the
+# row ends. They are placed before global placement and fixed, so that the
+# placer spreads the logic round them. One tie cell holds every spare input
+# of the cluster low, with a free site on each side for the npc.2 rule, and
+# the outputs stay open until an ECO uses them.
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![$inst isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# The next row of a cluster: above the last one used, or below the first
+# once the rows above end
+proc next_row {row first direction} {
+  set box [$row getBBox]
+  foreach candidate [[ord::get_db_block] getRows] {
+    set next [$candidate getBBox]
+    set touches [expr {$direction > 0 ? [$next yMin] == [$box yMax] : [$next yMax] == [$box yMin]}]
+    if {$touches && [$next xMin] <= $::cluster_start && [$next xMax] > $::cluster_start} {
+      return $candidate
+    }
+  }
+  return ""
 }
 
 set spare_cells {}
 set spare_ties  {}
 foreach cluster $clusters {
-  lassign $cluster name row point_x
+  lassign $cluster name row start
   set cells [concat [list [list ${name}_tie $spare_tie_master]] [spare_cluster_cells $name]]
-
-  set width 0
-  foreach cell $cells {
-    incr width [[$db findMaster [lindex $cell 1]] getWidth]
-  }
-  set box [$row getBBox]
-  set x [row_site $row [expr {min(max($point_x - $width / 2, [$box xMin]), max([$box xMin], [$box xMax] - $width))}]]
-  set y [$box yMin]
-
   set tie_net [odb::dbNet_create $block ${name}_low]
+  set x $start
+  set cluster_start $start
+  set first $row
+  set lowest $row
   foreach cell $cells {
     lassign $cell inst_name master_name
     set master [$db findMaster $master_name]
+    set pad [expr {$master_name eq $spare_tie_master ? [[$row getSite] getWidth] : 0}]
+    set width [expr {[$master getWidth] + 2 * $pad}]
+    set site [free_site $row $x $width]
+    while {$site eq ""} {
+      set above [expr {$row eq $lowest || [[$row getBBox] yMin] > [[$first getBBox] yMin]}]
+      set next [expr {$above ? [next_row $row $first 1] : ""}]
+      if {$next eq ""} {
+        set next [next_row $lowest $first -1]
+        set lowest $next
+      }
+      if {$next eq ""} {
+        error "cluster $name: no row left for $inst_name"
+      }
+      set row $next
+      set site [free_site $row $start $width]
+    }
+    set y [[$row getBBox] yMin]
     set inst [odb::dbInst_create $block $master $inst_name]
     $inst setOrient [$row getOrient]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr x [$master getWidth]
+    $inst setLocation [expr {$site + $pad}] $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $site [expr {$site + $width}]]
+    set x [expr {$site + $width}]
+
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK RESET}} { continue }
@@ -101,7 +139,7 @@ foreach cluster $clusters {
 }
 global_connect
 
-# Repair, timing recovery and the tie pass leave the gates, the ties and
+# Repair, timing recovery and the tie stage leave the gates, the ties and
 # their nets alone. The flops stay free, since the tree builder stops at a
 # flop that cannot be touched.
 set spare_gates [lsearch -all -inline -not -glob $spare_cells *_dfrtp_*]

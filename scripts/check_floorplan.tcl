@@ -504,7 +504,8 @@ foreach fault $chain_faults {
 # Each cluster holds the planned kinds and counts and one tie cell, whose low
 # output holds every spare input and nothing else, and each spare output is
 # open. Every row point, sampled every 10 um, lies within the planned reach of
-# a cluster's tie cell.
+# a cluster's tie cell where a cluster may stand, and within a wider bound
+# elsewhere.
 source $project_dir/flow/spare_plan.tcl
 
 set expected_kinds [dict create]
@@ -558,22 +559,31 @@ foreach cluster [dict keys $cluster_points] {
   }
 }
 
-set reach 0.0
-set farthest ""
+set row_need [spare_row_need]
+set spare_keepouts [spare_keepouts $block]
+set reach(wide) 0.0
+set reach(narrow) 0.0
+set farthest(wide) ""
+set farthest(narrow) ""
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set x_lo [expr {[$box xMin] / $dbu}]
   set x_hi [expr {[$box xMax] / $dbu}]
   for {set x $x_lo} {$x <= $x_hi + 1e-6} {set x [expr {min($x + 10.0, max($x_hi, $x + 1e-3))}]} {
+    set kind narrow
+    set start [expr {round($x * $dbu)}]
+    foreach offset [list 0 [expr {-$row_need}]] {
+      if {[spare_start_allowed $row [expr {$start + $offset}] $spare_keepouts $row_need]} { set kind wide }
+    }
     set nearest 1e30
     foreach point [dict values $cluster_points] {
       lassign $point cx cy
       set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
     }
-    if {$nearest > $reach} {
-      set reach $nearest
-      set farthest [format "%.1f %.1f" $x $y]
+    if {$nearest > $reach($kind)} {
+      set reach($kind) $nearest
+      set farthest($kind) [format "%.1f %.1f" $x $y]
     }
     if {$x >= $x_hi} { break }
   }
@@ -581,8 +591,10 @@ foreach row [$block getRows] {
 result "spare clusters" [dict size $cluster_points] "" [expr {[dict size $cluster_points] > 0}]
 result "spare cells and ties um2" [format %.0f $spare_area] "" 1
 result "spare cluster contents and ties" [llength $spare_faults] 0 [expr {[llength $spare_faults] == 0}]
-result "farthest row point from a cluster um" [format "%.1f at %s" $reach $farthest] \
-  [format "%.0f" $spare_reach] [expr {$reach <= $spare_reach}]
+result "farthest row point from a cluster um" [format "%.1f at %s" $reach(wide) $farthest(wide)] \
+  [format "%.0f" $spare_reach] [expr {$reach(wide) <= $spare_reach}]
+result "same, where no cluster may stand um" [format "%.1f at %s" $reach(narrow) $farthest(narrow)] \
+  [format "%.0f" $spare_reach_narrow] [expr {$reach(narrow) <= $spare_reach_narrow}]
 foreach fault [lrange $spare_faults 0 19] {
   puts "spares: $fault"
 }
