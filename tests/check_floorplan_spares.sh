@@ -36,7 +36,7 @@ expect_failure() {
 }
 
 # A spare input left open
-sed -E 's/ \( spare_x2y4_inv_2_0 A \)//' "$placed" > "$work/open_input.def"
+sed -E 's/ \( spare_x4y2_inv_2_0 A \)//' "$placed" > "$work/open_input.def"
 expect_failure open_input "spare cluster contents and ties .* FAIL"
 
 # The east clusters without their tie cells
