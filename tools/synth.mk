@@ -24,13 +24,26 @@ SYNTH_LIBS  = $(SYNTH_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 # for it as well.
 synth: $(SYNTH_DIR)/spc.v
 
+# $(call synthesize,FOLDER,RTL FILES): the netlist FOLDER/spc.v
+define synthesize
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl -out $(1) -threads $(THREADS) \
+	    $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; rm -f $(1)/spc.v; exit 1; }
+	! grep 'SDC-002' $(1)/synth.log || { rm -f $(1)/spc.v; exit 1; }
+	grep 'FLOW-040' $(1)/synth.log
+endef
+
 $(SYNTH_DIR)/spc.v: $(call content,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC))
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl -out $(SYNTH_DIR) -threads $(THREADS) \
-	    $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	! grep 'SDC-002' $(SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
-	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL))
+
+# $(call synthesize_cells,TOP,LIBERTY,NETLIST,SOURCE): a small module mapped
+# onto the cells of one Liberty file alone
+define synthesize_cells
+	$(SYNTH) --run-record $(3).json --top $(1) --lib $(2) -o $(3) $(4) > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; rm -f $(3); exit 1; }
+	grep 'FLOW-040' $(3).log
+endef
 
 # Cells by unit, from a run that keeps each module as a group of cells
 synth-units: $(SYNTH_RTL) $(SYNTH_SDC)
