@@ -145,3 +145,68 @@ F7    The outline missed 42% by 1.8      serious   Outline sized from run 019's 
                                                     narrower, soft blockages over the
                                                     east column's strips
 ====  =================================  ========  ====================================  ==========================
+
+Review of Revision 1.1
+======================
+
+Revision 1.1 adds spare cells to the base layers and makes the control
+port's change in metal. The plan of that revision was read against the
+requirements before the base layers were built (cases E1 to E4), and the
+revised specification was then given to a reviewer who had not seen the
+project, with only the requirements beside it (cases V1 to V10).
+
+====  =================================  ========  ====================================  ==========================
+Case  Failing case                       Severity  Fix                                   Covered by
+====  =================================  ========  ====================================  ==========================
+E1    RTL changed before the base        serious   Base layers built from the RTL of     Runs 023 (base layers
+      layers are built, so they hold                release 1.0 taken from the           signed off before the RTL
+      1.1 already and the patch is                  repository's history, signed off     change) and 024 (patch of
+      empty                                         before the RTL changes               27 gates, nets rerouted)
+E2    The base-layer comparison sees     serious   Held wiring layers listed in          Sign-off ``frozen`` in
+      cells, places and fill, not the               ``[frozen]``: li1, via4 and met5     run 024
+      wiring below met1
+E3    The tie stage removes buffers      serious   Spare gates, tie cells and tie nets   Floorplan check of the
+      with tied inputs and gives each               kept from repair and the tie stage;  final layouts (spare
+      tied input its own tie cell                   one tie cell per cluster; spare      contents and ties),
+                                                    flops without scan                   ``check_floorplan_spares``
+E4    Hand-off and final-layout checks   serious   ECO layouts in folders and sign-off   ``make signoff`` and
+      read the base layers and ship                 names of their own, which those      ``make handoff-check`` on
+      1.0's function                                targets read                         the ECO layouts, run 025
+V1    The spare cells change the flow    minor     Release 1.0 stays buildable from its  Runs 022 and 023
+      of the frozen netlist, so 1.1 is              commit; the base layers of 1.1 are
+      not metal-only against 1.0's                  a new set of masks, signed off
+      masks                                         before the change, and the ECO is
+                                                    metal-only against them
+V2    The ECO is compared with base      serious   The final DEF checksums of the        ``make base-layers-check``
+      layers rebuilt in the same run,               signed-off base layers are           and
+      so a drifting rebuild passes                  committed and checked before the     ``base-layers-check-bad``
+                                                    ECO starts
+V3    The tie stage strips the spare     serious   Tie nets kept from repair, so the     Floorplan check of the
+      flops' inputs from their cluster's            stage leaves whole clusters on       final base layers, run 023
+      tie net                                       their tie cells
+V4    A spare flop used by an ECO is on  minor     Open: a state change must clock the   Patch report of run 024
+      no scan chain and needs a branch              spare flop from a leaf of its        (no flop used)
+      of the clock tree                             domain's tree and leaves it off the
+                                                    chains; revision 1.1 uses none
+V5    A patch from the resynthesized     serious   The patch is a module of its own,     ``make patch``; the ECO
+      netlist uses kinds the clusters               synthesized onto the spare kinds     stage stops on a kind with
+      do not hold                                   alone                                no free spare
+V6    Few spares lie near the control    minor     Each patch gate takes the nearest     Patch report and sign-off
+      port, so patch wires are long                 free spare of its kind; timing,      ``slack`` and
+                                                    slew and load judged at every        ``electrical``, run 024
+                                                    corner
+V7    One patch applied by net names     serious   Patch ports bind to register pins by  Sign-off ``equiv`` and
+      to two layouts whose nets differ              RTL register names, which both       ``lvs`` of each ECO
+                                                    outlines keep; the old D nets are    layout, run 024
+                                                    found from the pins
+V8    Equivalence and bench pass on      serious   New bench checks seen to fail on the  Runs 023 and 024
+      nothing if the RTL or the ECO                 1.0 RTL; the base layers' netlist
+      does not change                               seen to fail equivalence with the
+                                                    1.1 RTL
+V9    Antenna repair of rerouted nets    serious   The ECO route mends antennas by       Sign-off ``antenna`` and
+      adds diode cells                              bridges to upper layers only         ``frozen``, run 024
+V10   CI checks the spares before they   minor     Clusters are placed in the placement  ``make check_floorplan``
+      exist                                         stage before global placement, so    and
+                                                    the placed DEF that CI checks holds  ``check_floorplan_spares``
+                                                    them                                 in CI
+====  =================================  ========  ====================================  ==========================

@@ -549,6 +549,71 @@ east edge, the control port enters on the north edge over the west channel,
 and clocks, resets and scan enter on the south edge at the south end of the
 west channel. Signals use met1 to met4.
 
+Spare Cells
+-----------
+
+Spare cells let a later revision change the logic in metal alone. They are
+placed in clusters of fourteen cells before global placement, packed along a
+row past its taps and fixed, so that the placer spreads the logic round
+them. The core is cut into 8 x 5 tiles, and each tile gets one cluster on the
+allowed row point nearest its centre. A cluster may stand in a row that is
+one and a half clusters long, 40 um or more from the soft blockages over the
+channels between facing macros and 20 um or more from the top and bottom
+faces of every macro. The clusters therefore stand in the corridor, where
+the rotator lanes, the phase generator, the merge unit and most of the
+register file lie, and keep out of the passages that carry the wires round
+the macros. In a trial that also put clusters into the west strip, the west
+channel and the north strip, the shorter outline's global route overflowed
+at the mouths of the west channel, where the control port's wires enter,
+while the same trial with the clusters in the corridor alone routed with no
+overflow. Every corridor row point lies within 300 um (the sum of the x and
+y distances) of a cluster, and every other row point within 1,200 um. Each
+cluster holds the cells below, 37.72 um of row and 102.60 um2 with its tie
+cell.
+
+=========================  =====  ================================================
+Cell                       Count  Use
+=========================  =====  ================================================
+``inv_2``                  2      Inversion, polarity fixes
+``nand2_2``, ``nor2_2``    2 + 2  Any two-input function
+``a21oi_2``, ``o21ai_2``   1 + 1  And-or and or-and terms, mux decode
+``mux2_2``                 1      Selection, enables
+``buf_4``                  1      Long wires and slew repair
+``dfrtp_1``                1      State, with asynchronous reset
+``diode_2``                2      Antenna repair of rerouted nets
+``conb_1``                 1      Tie cell of the cluster
+=========================  =====  ================================================
+
+Every spare input, the flop's D, clock and reset included, is held low by
+its cluster's one tie cell, and every output is open. The flop is thus held
+in reset. The spare flops are plain ``dfrtp_1`` without scan, so they are
+on no chain, and the floorplan check counts only scan flops on chains. The
+gates and tie cells cannot be touched by repair, timing recovery or the tie
+stage of the clock-tree step, which gives every other tie load its own tie
+cell. The flops are left free, since the tree builder stops at a flop that
+cannot be touched.
+
+Names let an ECO script find the spares by query. The cluster of tile column
+c and row r is ``spare_xCyR``, its cells are ``spare_xCyR_KIND_N`` (for
+example ``spare_x2y4_nand2_2_1``), its tie cell ``spare_xCyR_tie`` and its
+tie net ``spare_xCyR_low``. A spare is free while all its inputs are on its
+cluster's tie net and its output is open.
+
+The spares count in the utilization of both outlines. Placement trials of
+the base and shorter outlines with the spares gave the figures below, which
+the floorplan check reports.
+
+==============================  =============  =============
+Item                            Base           Shorter
+==============================  =============  =============
+Clusters                        18             18
+Spare cells and tie cells       252            252
+Area (um2)                      1,847          1,847
+Share of the free area          0.19 point     0.22 point
+Farthest corridor point (um)    253.6          240.0
+Farthest other point (um)       1194.8         1194.8
+==============================  =============  =============
+
 Power Grid
 ==========
 
@@ -592,3 +657,39 @@ Port registers are kept near the mean arrival, so that the port budgets,
 which count from the mean clock arrival, hold at both corners. The
 constraints are read again once the trees are built, and timing is then
 repaired at the slow and fast corners in both modes.
+
+Revisions
+=========
+
+Revision 1.0 is the first release, signed off in both outlines from one
+netlist. Revision 1.1 changes the control port's responses (the
+Samarium-SPC Interface, Responses) and the ID value, and is made in metal
+only on layouts whose base layers hold the spare cells.
+
+Metal-only changes
+------------------
+
+A metal-only change keeps every cell of the base layers in its place, adds,
+removes and resizes none, and re-wires spare cells into the logic. The masks
+below are held. The ECO may change the contacts from the cells' li1 pins to
+met1 and the signal layers above them, because every spare pin is li1 and
+each connection to it lands through an mcon.
+
+===================================================  =======================
+Layers                                               ECO
+===================================================  =======================
+nwell, diff, tap, poly, implants, licon1             Held
+li1 (cell pins and internal wiring)                  Held
+mcon, met1, via, met2, via2, met3, via3, met4        May change
+via4, met5 (supply straps only)                      Held
+===================================================  =======================
+
+The base layers of revision 1.1 are built from the RTL of revision 1.0 with
+the spare cells, and signed off before the RTL changes, so that the patch
+holds the whole change. The patch is derived from the RTL change once and
+is the same for both outlines. In each outline its gates are mapped onto free
+spares of the same kind near the logic they join, and only the nets whose
+pins change are routed again. The layouts are compared with their base
+layers for the same cells in the same places, the same pins and outline, and
+the held layers.
+
