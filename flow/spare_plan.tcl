@@ -29,9 +29,24 @@ set spare_tiles(y) 5
 set spare_reach        300.0
 set spare_reach_narrow 1200.0
 
-# Cluster name from its tile, and cell names from the cluster
+# Clusters beside the control port's registers
+set spare_port_clusters 3
+
+# Cluster name from its tile or its place among the port clusters, and the
+# cluster that a cell name belongs to ("" for none)
 proc spare_cluster_name {column row} {
   return [format "%s_x%dy%d" $::spare_prefix $column $row]
+}
+
+proc spare_port_cluster_name {index} {
+  return [format "%s_p%d" $::spare_prefix $index]
+}
+
+proc spare_cluster_of {name} {
+  if {[regexp "^(${::spare_prefix}_(x\\d+y\\d+|p\\d+))_" $name -> cluster]} {
+    return $cluster
+  }
+  return ""
 }
 
 # Instances of one cluster, {name master} in placement order

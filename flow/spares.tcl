@@ -53,6 +53,42 @@ for {set column 0} {$column < $spare_tiles(x)} {incr column} {
   }
 }
 
+# The control port's registers stand under its north pins, at the north end
+# of the west channel, away from the corridor. Clusters of their own stand
+# among them, from the row point nearest the pins' mean position 60 um into
+# the core, since a register-file change is the likeliest revision and the
+# west channel leaves little room for patch wires to the corridor: a trial
+# ECO route of the revision 1.1 patch needed 26 nets across the edge of that
+# area, which had 17 free tracks.
+set port_x 0
+set port_pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match s_axi_* [$bterm getName]]} { continue }
+  set box [$bterm getBBox]
+  incr port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr port_pins
+}
+if {$port_pins == 0} {
+  error "no control-port pins"
+}
+set port_x [expr {$port_x / $port_pins}]
+set port_y [expr {[$core yMax] - round(60.0 * $dbu)}]
+set best ""
+set best_distance 1e30
+foreach row $rows {
+  set box [$row getBBox]
+  set row_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set x [expr {min(max($port_x, [$box xMin]), [$box xMax])}]
+  set distance [expr {abs($x - $port_x) + abs($row_y - $port_y)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set best [list $row [$box xMin]]
+  }
+}
+for {set index 0} {$index < $spare_port_clusters} {incr index} {
+  lappend clusters [list [spare_port_cluster_name $index] {*}$best]
+}
+
 # ----------------------------------------------------------------------------
 # Cells and ties
 # ----------------------------------------------------------------------------

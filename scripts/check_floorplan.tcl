@@ -517,7 +517,8 @@ set cluster_points [dict create]
 set spare_faults {}
 set spare_area 0.0
 foreach inst [$block getInsts] {
-  if {![regexp "^(${spare_prefix}_x\\d+y\\d+)_" [$inst getName] -> cluster]} { continue }
+  set cluster [spare_cluster_of [$inst getName]]
+  if {$cluster eq ""} { continue }
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[$master getName] eq $spare_tie_master} {
