@@ -567,9 +567,17 @@ channel and the north strip, the shorter outline's global route overflowed
 at the mouths of the west channel, where the control port's wires enter,
 while the same trial with the clusters in the corridor alone routed with no
 overflow. Every corridor row point lies within 300 um (the sum of the x and
-y distances) of a cluster, and every other row point within 1,200 um. Each
-cluster holds the cells below, 37.72 um of row and 102.60 um2 with its tie
-cell.
+y distances) of a cluster, and every other row point within 1,200 um.
+
+The control port's registers stand apart, at the north end of the west
+channel under the control port's pins. A change to the register file is
+the likeliest revision, and the west channel leaves few tracks for patch
+wires to the corridor: a trial ECO route of the revision 1.1 patch from
+those registers to the nearest clusters needed 26 nets across the edge of
+that area, which had 17 free tracks. Three more clusters therefore stand
+among those registers, packed from the row point nearest the mean position
+of the control port's pins, 60 um into the core. Each cluster holds the
+cells below, 37.72 um of row and 102.60 um2 with its tie cell.
 
 =========================  =====  ================================================
 Cell                       Count  Use
@@ -594,9 +602,10 @@ cell. The flops are left free, since the tree builder stops at a flop that
 cannot be touched.
 
 Names let an ECO script find the spares by query. The cluster of tile column
-c and row r is ``spare_xCyR``, its cells are ``spare_xCyR_KIND_N`` (for
-example ``spare_x2y4_nand2_2_1``), its tie cell ``spare_xCyR_tie`` and its
-tie net ``spare_xCyR_low``. A spare is free while all its inputs are on its
+c and row r is ``spare_xCyR`` and the control port's clusters are
+``spare_p0`` to ``spare_p2``. A cluster's cells are ``CLUSTER_KIND_N`` (for
+example ``spare_x4y2_nand2_2_1``), its tie cell ``CLUSTER_tie`` and its tie
+net ``CLUSTER_low``. A spare is free while all its inputs are on its
 cluster's tie net and its output is open.
 
 The spares count in the utilization of both outlines. Placement trials of
@@ -606,10 +615,11 @@ the floorplan check reports.
 ==============================  =============  =============
 Item                            Base           Shorter
 ==============================  =============  =============
-Clusters                        18             18
-Spare cells and tie cells       252            252
-Area (um2)                      1,847          1,847
-Share of the free area          0.19 point     0.22 point
+Clusters in the corridor        18             18
+Clusters at the control port    3              3
+Spare cells and tie cells       294            294
+Area (um2)                      2,155          2,155
+Share of the free area          0.23 point     0.26 point
 Farthest corridor point (um)    253.6          240.0
 Farthest other point (um)       1194.8         1194.8
 ==============================  =============  =============
