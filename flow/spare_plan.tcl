@@ -3,7 +3,10 @@
 # ============================================================================
 # Sizes are in um. The specification derives the plan.
 
-# Kinds and count in each cluster, in the order they are laid along the rows
+# Kinds and count in each cluster, in the order they are laid along the rows.
+# Each output drives a diode of its own, so that every spare pin has its
+# contact and met1 in the base layers, and an ECO net that a spare drives is
+# protected against antennas.
 set spare_kinds {
   inv_2    2
   nand2_2  2
@@ -13,10 +16,10 @@ set spare_kinds {
   mux2_2   1
   buf_4    1
   dfrtp_1  1
-  diode_2  2
 }
-set spare_prefix     spare
-set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_prefix        spare
+set spare_tie_master    sky130_fd_sc_hd__conb_1
+set spare_output_master sky130_fd_sc_hd__diode_2
 
 # The core is cut into tiles, and each tile with room gets one cluster on
 # the allowed row point nearest the tile's centre.
@@ -49,15 +52,37 @@ proc spare_cluster_of {name} {
   return ""
 }
 
-# Instances of one cluster, {name master} in placement order
+# Instances of one cluster, {name master} in placement order, each spare
+# followed by its output diode
 proc spare_cluster_cells {cluster} {
   set cells {}
   foreach {kind count} $::spare_kinds {
     for {set index 0} {$index < $count} {incr index} {
       lappend cells [list ${cluster}_${kind}_$index sky130_fd_sc_hd__$kind]
+      lappend cells [list ${cluster}_${kind}_${index}_diode $::spare_output_master]
     }
   }
   return $cells
+}
+
+# A spare is free while its inputs hang on its cluster's tie net and its
+# output drives only its own diode
+proc spare_free {inst} {
+  set cluster [spare_cluster_of [$inst getName]]
+  if {$cluster eq "" || [[$inst getMaster] getName] in [list $::spare_tie_master $::spare_output_master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK RESET}} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[$iterm isInputSignal]} {
+      if {[$net getName] ne "${cluster}_low"} { return 0 }
+    } elseif {[$net getName] ne "[$inst getName]_out" || [llength [$net getITerms]] != 2} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # ----------------------------------------------------------------------------

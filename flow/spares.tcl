@@ -97,7 +97,7 @@ for {set index 0} {$index < $spare_port_clusters} {incr index} {
 # row ends. They are placed before global placement and fixed, so that the
 # placer spreads the logic round them. One tie cell holds every spare input
 # of the cluster low, with a free site on each side for the npc.2 rule, and
-# the outputs stay open until an ECO uses them.
+# each output drives only its diode until an ECO uses it.
 set taken [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![$inst isBlock]} {
@@ -120,8 +120,9 @@ proc next_row {row first direction} {
   return ""
 }
 
-set spare_cells {}
-set spare_ties  {}
+set spare_cells  {}
+set spare_ties   {}
+set spare_diodes {}
 foreach cluster $clusters {
   lassign $cluster name row start
   set cells [concat [list [list ${name}_tie $spare_tie_master]] [spare_cluster_cells $name]]
@@ -162,12 +163,19 @@ foreach cluster $clusters {
       if {[$mterm getSigType] ni {SIGNAL CLOCK RESET}} { continue }
       if {$master_name eq $spare_tie_master} {
         if {[$mterm getName] eq "LO"} { $iterm connect $tie_net }
+      } elseif {$master_name eq $spare_output_master} {
+        $iterm connect $output_net
       } elseif {[$iterm isInputSignal]} {
         $iterm connect $tie_net
+      } else {
+        set output_net [odb::dbNet_create $block ${inst_name}_out]
+        $iterm connect $output_net
       }
     }
     if {$master_name eq $spare_tie_master} {
       lappend spare_ties $inst_name
+    } elseif {$master_name eq $spare_output_master} {
+      lappend spare_diodes $inst_name
     } else {
       lappend spare_cells $inst_name
     }
@@ -175,11 +183,11 @@ foreach cluster $clusters {
 }
 global_connect
 
-# Repair, timing recovery and the tie stage leave the gates, the ties and
-# their nets alone. The flops stay free, since the tree builder stops at a
-# flop that cannot be touched.
+# Repair, timing recovery and the tie stage leave the gates, the diodes, the
+# ties and their nets alone. The flops stay free, since the tree builder
+# stops at a flop that cannot be touched.
 set spare_gates [lsearch -all -inline -not -glob $spare_cells *_dfrtp_*]
-set_dont_touch [concat $spare_gates $spare_ties]
-set_dont_touch [get_nets ${spare_prefix}_*_low]
-puts [format "spare cells: %d clusters, %d cells, %d tie cells" \
-  [llength $clusters] [llength $spare_cells] [llength $spare_ties]]
+set_dont_touch [concat $spare_gates $spare_diodes $spare_ties]
+set_dont_touch [get_nets [list ${spare_prefix}_*_low ${spare_prefix}_*_out]]
+puts [format "spare cells: %d clusters, %d cells, %d output diodes, %d tie cells" \
+  [llength $clusters] [llength $spare_cells] [llength $spare_diodes] [llength $spare_ties]]

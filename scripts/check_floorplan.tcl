@@ -501,21 +501,31 @@ foreach fault $chain_faults {
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Each cluster holds the planned kinds and counts and one tie cell, whose low
-# output holds every spare input and nothing else, and each spare output is
-# open. Every row point, sampled every 10 um, lies within the planned reach of
-# a cluster's tie cell where a cluster may stand, and within a wider bound
-# elsewhere.
+# Each cluster holds the planned kinds and counts, a diode for each spare and
+# one tie cell, whose low output reaches no cell outside the cluster. In the
+# base layers every spare is free (spare_free), and after an ECO
+# (SPARE_USE=any) the free ones are counted. Every row point, sampled every
+# 10 um, lies within the planned reach of a cluster's tie cell where a
+# cluster may stand, and within a wider bound elsewhere.
 source $project_dir/flow/spare_plan.tcl
+set spare_use [expr {[info exists ::env(SPARE_USE)] ? $::env(SPARE_USE) : "none"}]
+if {$spare_use ni {none any}} {
+  error "SPARE_USE must be none or any, not '$spare_use'"
+}
 
 set expected_kinds [dict create]
+set spares_per_cluster 0
 foreach {kind count} $spare_kinds {
   dict set expected_kinds sky130_fd_sc_hd__$kind $count
+  incr spares_per_cluster $count
 }
+dict set expected_kinds $spare_output_master $spares_per_cluster
 set cluster_kinds [dict create]
 set cluster_points [dict create]
 set spare_faults {}
 set spare_area 0.0
+set spares_free 0
+set spares_total 0
 foreach inst [$block getInsts] {
   set cluster [spare_cluster_of [$inst getName]]
   if {$cluster eq ""} { continue }
@@ -527,17 +537,12 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr cluster_kinds "$cluster [$master getName]"
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK RESET}} { continue }
-    set net [$iterm getNet]
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
-        lappend spare_faults "$pin is not on ${cluster}_low"
-      }
-    } elseif {$net ne "NULL"} {
-      lappend spare_faults "$pin drives [$net getName]"
-    }
+  if {[$master getName] eq $spare_output_master} { continue }
+  incr spares_total
+  if {[spare_free $inst]} {
+    incr spares_free
+  } elseif {$spare_use eq "none"} {
+    lappend spare_faults "[$inst getName] is not free"
   }
 }
 foreach cluster [dict keys $cluster_points] {
@@ -592,6 +597,7 @@ foreach row [$block getRows] {
 result "spare clusters" [dict size $cluster_points] "" [expr {[dict size $cluster_points] > 0}]
 result "spare cells and ties um2" [format %.0f $spare_area] "" 1
 result "spare cluster contents and ties" [llength $spare_faults] 0 [expr {[llength $spare_faults] == 0}]
+result "free spares" "$spares_free of $spares_total" "" 1
 result "farthest row point from a cluster um" [format "%.1f at %s" $reach(wide) $farthest(wide)] \
   [format "%.0f" $spare_reach] [expr {$reach(wide) <= $spare_reach}]
 result "same, where no cluster may stand um" [format "%.1f at %s" $reach(narrow) $farthest(narrow)] \
