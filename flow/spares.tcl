@@ -53,13 +53,15 @@ for {set column 0} {$column < $spare_tiles(x)} {incr column} {
   }
 }
 
-# The control port's registers stand under its north pins, at the north end
-# of the west channel, away from the corridor. Clusters of their own stand
-# among them, from the row point nearest the pins' mean position 60 um into
-# the core, since a register-file change is the likeliest revision and the
-# west channel leaves little room for patch wires to the corridor: a trial
-# ECO route of the revision 1.1 patch needed 26 nets across the edge of that
-# area, which had 17 free tracks.
+# The control port's state and response registers stand under its north
+# pins, in the north strip, away from the corridor. Clusters of their own
+# stand among them, packed along the top rows from the point nearest the
+# pins' mean position, since a register-file change is the likeliest
+# revision and the west channel leaves little room for patch wires to the
+# corridor: a trial ECO route of the revision 1.1 patch needed 26 nets
+# across the edge of that area, which had 17 free tracks, and with clusters
+# 60 um into the core, still 14 across 9 free tracks between them and the
+# registers.
 set port_x 0
 set port_pins 0
 foreach bterm [$block getBTerms] {
@@ -72,7 +74,7 @@ if {$port_pins == 0} {
   error "no control-port pins"
 }
 set port_x [expr {$port_x / $port_pins}]
-set port_y [expr {[$core yMax] - round(60.0 * $dbu)}]
+set port_y [$core yMax]
 set best ""
 set best_distance 1e30
 foreach row $rows {
@@ -82,7 +84,7 @@ foreach row $rows {
   set distance [expr {abs($x - $port_x) + abs($row_y - $port_y)}]
   if {$distance < $best_distance} {
     set best_distance $distance
-    set best [list $row [$box xMin]]
+    set best [list $row $x]
   }
 }
 for {set index 0} {$index < $spare_port_clusters} {incr index} {
