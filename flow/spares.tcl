@@ -53,27 +53,24 @@ for {set column 0} {$column < $spare_tiles(x)} {incr column} {
   }
 }
 
-# The control port's state and response registers stand under its north
-# pins, in the north strip, away from the corridor. Clusters of their own
-# stand among them, packed along the top rows from the point nearest the
-# pins' mean position, since a register-file change is the likeliest
-# revision and the west channel leaves little room for patch wires to the
-# corridor: a trial ECO route of the revision 1.1 patch needed 26 nets
-# across the edge of that area, which had 17 free tracks, and with clusters
-# 60 um into the core, still 14 across 9 free tracks between them and the
-# registers.
-set port_x 0
-set port_pins 0
+# The control port's state and response registers stand in the north strip
+# just east of its pins. Clusters of their own stand among them, packed
+# along the top rows from 20 um east of the last north pin, since a
+# register-file change is the likeliest revision and the west channel
+# leaves little room for patch wires to the corridor: a trial ECO route of
+# the revision 1.1 patch needed 26 nets across the edge of that area, which
+# had 17 free tracks, and with clusters under the pins its detailed route
+# did not close.
+set port_x ""
 foreach bterm [$block getBTerms] {
-  if {![string match s_axi_* [$bterm getName]]} { continue }
+  if {![string match s_axi_* [$bterm getName]] || [$bterm getName] in {s_axi_aclk s_axi_aresetn}} { continue }
   set box [$bterm getBBox]
-  incr port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  incr port_pins
+  if {$port_x eq "" || [$box xMax] > $port_x} { set port_x [$box xMax] }
 }
-if {$port_pins == 0} {
+if {$port_x eq ""} {
   error "no control-port pins"
 }
-set port_x [expr {$port_x / $port_pins}]
+set port_x [expr {$port_x + round(20.0 * $dbu)}]
 set port_y [$core yMax]
 set best ""
 set best_distance 1e30
