@@ -132,12 +132,19 @@ proc upsize_limit_drivers {} {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
+  # A read buffer is kept from repair so that it stays, and is lifted from
+  # that for its resize alone. Other kept cells keep their size.
   set resized 0
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]
     set master [stronger_master [get_property $cell ref_name]]
     if {$master eq ""} { continue }
+    set inst [[ord::get_db_block] findInst $name]
+    set kept [$inst isDoNotTouch]
+    if {$kept && ![string match read_buffer* $name]} { continue }
+    $inst setDoNotTouch 0
     replace_cell $cell $master
+    $inst setDoNotTouch $kept
     incr resized
   }
   puts "limit drivers resized: $resized of [dict size $drivers]"
