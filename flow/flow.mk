@@ -67,7 +67,8 @@ $(DESIGN_DIR)/%/2_scan.odb: $(call content,$(DESIGN_DIR)/%/1_floorplan.odb $(STA
 	$(call run_stage,flow/scan_swap.tcl,2_scan)
 
 $(DESIGN_DIR)/%/3_place.odb: $(call content,$(DESIGN_DIR)/%/2_scan.odb $(STAGE_INPUTS) \
-    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/check_place.tcl)
+    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares_port.tcl flow/spare_plan.tcl \
+    flow/check_place.tcl)
 	$(call run_stage,flow/place.tcl,3_place)
 
 # Each stage writes its DEF beside its database, for tools that cannot read

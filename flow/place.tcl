@@ -64,6 +64,11 @@ global_placement -timing_driven -density $placement_density
 source $flow_dir/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells of the control port
+# ----------------------------------------------------------------------------
+source $flow_dir/spares_port.tcl
+
+# ----------------------------------------------------------------------------
 # Read-data buffers
 # ----------------------------------------------------------------------------
 # An SRAM read pin drives at most 27.6 fF, about 50 um of wire, but placement

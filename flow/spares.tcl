@@ -53,41 +53,6 @@ for {set column 0} {$column < $spare_tiles(x)} {incr column} {
   }
 }
 
-# The control port's state and response registers stand in the north strip
-# just east of its pins. Clusters of their own stand among them, packed
-# along the top rows from 20 um east of the last north pin, since a
-# register-file change is the likeliest revision and the west channel
-# leaves little room for patch wires to the corridor: a trial ECO route of
-# the revision 1.1 patch needed 26 nets across the edge of that area, which
-# had 17 free tracks, and with clusters under the pins its detailed route
-# did not close.
-set port_x ""
-foreach bterm [$block getBTerms] {
-  if {![string match s_axi_* [$bterm getName]] || [$bterm getName] in {s_axi_aclk s_axi_aresetn}} { continue }
-  set box [$bterm getBBox]
-  if {$port_x eq "" || [$box xMax] > $port_x} { set port_x [$box xMax] }
-}
-if {$port_x eq ""} {
-  error "no control-port pins"
-}
-set port_x [expr {$port_x + round(20.0 * $dbu)}]
-set port_y [$core yMax]
-set best ""
-set best_distance 1e30
-foreach row $rows {
-  set box [$row getBBox]
-  set row_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set x [expr {min(max($port_x, [$box xMin]), [$box xMax])}]
-  set distance [expr {abs($x - $port_x) + abs($row_y - $port_y)}]
-  if {$distance < $best_distance} {
-    set best_distance $distance
-    set best [list $row $x]
-  }
-}
-for {set index 0} {$index < $spare_port_clusters} {incr index} {
-  lappend clusters [list [spare_port_cluster_name $index] {*}$best]
-}
-
 # ----------------------------------------------------------------------------
 # Cells and ties
 # ----------------------------------------------------------------------------
@@ -119,74 +84,81 @@ proc next_row {row first direction} {
   return ""
 }
 
+# Cells of the given clusters, {name row start} each, placed and fixed
+proc place_spare_clusters {clusters} {
+  global block db taken spare_tie_master spare_output_master spare_cells spare_ties spare_diodes
+  foreach cluster $clusters {
+    lassign $cluster name row start
+    set cells [concat [list [list ${name}_tie $spare_tie_master]] [spare_cluster_cells $name]]
+    set tie_net [odb::dbNet_create $block ${name}_low]
+    set x $start
+    set ::cluster_start $start
+    set first $row
+    set lowest $row
+    foreach cell $cells {
+      lassign $cell inst_name master_name
+      set master [$db findMaster $master_name]
+      set pad [expr {$master_name eq $spare_tie_master ? [[$row getSite] getWidth] : 0}]
+      set width [expr {[$master getWidth] + 2 * $pad}]
+      set site [free_site $row $x $width]
+      while {$site eq ""} {
+        set above [expr {$row eq $lowest || [[$row getBBox] yMin] > [[$first getBBox] yMin]}]
+        set next [expr {$above ? [next_row $row $first 1] : ""}]
+        if {$next eq ""} {
+          set next [next_row $lowest $first -1]
+          set lowest $next
+        }
+        if {$next eq ""} {
+          error "cluster $name: no row left for $inst_name"
+        }
+        set row $next
+        set site [free_site $row $start $width]
+      }
+      set y [[$row getBBox] yMin]
+      set inst [odb::dbInst_create $block $master $inst_name]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {$site + $pad}] $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $site [expr {$site + $width}]]
+      set x [expr {$site + $width}]
+
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK RESET}} { continue }
+        if {$master_name eq $spare_tie_master} {
+          if {[$mterm getName] eq "LO"} { $iterm connect $tie_net }
+        } elseif {$master_name eq $spare_output_master} {
+          $iterm connect $output_net
+        } elseif {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        } else {
+          set output_net [odb::dbNet_create $block ${inst_name}_out]
+          $iterm connect $output_net
+        }
+      }
+      if {$master_name eq $spare_tie_master} {
+        lappend spare_ties $inst_name
+      } elseif {$master_name eq $spare_output_master} {
+        lappend spare_diodes $inst_name
+      } else {
+        lappend spare_cells $inst_name
+      }
+    }
+  }
+  global_connect
+
+  # Repair, timing recovery and the tie stage leave the gates, the diodes,
+  # the ties and their nets alone. The flops stay free, since the tree
+  # builder stops at a flop that cannot be touched.
+  set gates [lsearch -all -inline -not -glob $spare_cells *_dfrtp_*]
+  set_dont_touch [concat $gates $spare_diodes $spare_ties]
+  set_dont_touch [get_nets [list ${::spare_prefix}_*_low ${::spare_prefix}_*_out]]
+}
+
 set spare_cells  {}
 set spare_ties   {}
 set spare_diodes {}
-foreach cluster $clusters {
-  lassign $cluster name row start
-  set cells [concat [list [list ${name}_tie $spare_tie_master]] [spare_cluster_cells $name]]
-  set tie_net [odb::dbNet_create $block ${name}_low]
-  set x $start
-  set cluster_start $start
-  set first $row
-  set lowest $row
-  foreach cell $cells {
-    lassign $cell inst_name master_name
-    set master [$db findMaster $master_name]
-    set pad [expr {$master_name eq $spare_tie_master ? [[$row getSite] getWidth] : 0}]
-    set width [expr {[$master getWidth] + 2 * $pad}]
-    set site [free_site $row $x $width]
-    while {$site eq ""} {
-      set above [expr {$row eq $lowest || [[$row getBBox] yMin] > [[$first getBBox] yMin]}]
-      set next [expr {$above ? [next_row $row $first 1] : ""}]
-      if {$next eq ""} {
-        set next [next_row $lowest $first -1]
-        set lowest $next
-      }
-      if {$next eq ""} {
-        error "cluster $name: no row left for $inst_name"
-      }
-      set row $next
-      set site [free_site $row $start $width]
-    }
-    set y [[$row getBBox] yMin]
-    set inst [odb::dbInst_create $block $master $inst_name]
-    $inst setOrient [$row getOrient]
-    $inst setLocation [expr {$site + $pad}] $y
-    $inst setPlacementStatus FIRM
-    dict lappend taken $y [list $site [expr {$site + $width}]]
-    set x [expr {$site + $width}]
-
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ni {SIGNAL CLOCK RESET}} { continue }
-      if {$master_name eq $spare_tie_master} {
-        if {[$mterm getName] eq "LO"} { $iterm connect $tie_net }
-      } elseif {$master_name eq $spare_output_master} {
-        $iterm connect $output_net
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect $tie_net
-      } else {
-        set output_net [odb::dbNet_create $block ${inst_name}_out]
-        $iterm connect $output_net
-      }
-    }
-    if {$master_name eq $spare_tie_master} {
-      lappend spare_ties $inst_name
-    } elseif {$master_name eq $spare_output_master} {
-      lappend spare_diodes $inst_name
-    } else {
-      lappend spare_cells $inst_name
-    }
-  }
-}
-global_connect
-
-# Repair, timing recovery and the tie stage leave the gates, the diodes, the
-# ties and their nets alone. The flops stay free, since the tree builder
-# stops at a flop that cannot be touched.
-set spare_gates [lsearch -all -inline -not -glob $spare_cells *_dfrtp_*]
-set_dont_touch [concat $spare_gates $spare_diodes $spare_ties]
-set_dont_touch [get_nets [list ${spare_prefix}_*_low ${spare_prefix}_*_out]]
+place_spare_clusters $clusters
 puts [format "spare cells: %d clusters, %d cells, %d output diodes, %d tie cells" \
   [llength $clusters] [llength $spare_cells] [llength $spare_diodes] [llength $spare_ties]]
+
