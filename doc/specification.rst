@@ -553,7 +553,7 @@ Spare Cells
 -----------
 
 Spare cells let a later revision change the logic in metal alone. They are
-placed in clusters of fourteen cells before global placement, packed along a
+placed in clusters of 23 cells before global placement, packed along a
 row past its taps and fixed, so that the placer spreads the logic round
 them. The core is cut into 8 x 5 tiles, and each tile gets one cluster on the
 allowed row point nearest its centre. A cluster may stand in a row that is
@@ -569,15 +569,22 @@ while the same trial with the clusters in the corridor alone routed with no
 overflow. Every corridor row point lies within 300 um (the sum of the x and
 y distances) of a cluster, and every other row point within 1,200 um.
 
-The control port's registers stand apart, at the north end of the west
-channel under the control port's pins. A change to the register file is
-the likeliest revision, and the west channel leaves few tracks for patch
-wires to the corridor: a trial ECO route of the revision 1.1 patch from
-those registers to the nearest clusters needed 26 nets across the edge of
-that area, which had 17 free tracks. Three more clusters therefore stand
-among those registers, packed from the row point nearest the mean position
-of the control port's pins, 60 um into the core. Each cluster holds the
-cells below, 37.72 um of row and 102.60 um2 with its tie cell.
+The control port's state, high address and response registers stand apart,
+in the north strip under the control port's pins. A change to the register
+file is the likeliest revision, and the west channel leaves few tracks for
+patch wires to the corridor: a trial ECO route of the revision 1.1 patch
+from those registers to the nearest clusters needed 26 nets across the edge
+of that area, which had 17 free tracks, and with clusters 60 um into the
+core still 14 nets across 9 free tracks. Three more clusters therefore
+stand among those registers, packed along the top rows from the point
+nearest the mean position of the control port's pins.
+
+Each cluster holds the cells below, with a ``diode_2`` on the output of each
+spare, 46.00 um of row and 125.12 um2 with its tie cell. Every cell pin is
+li1 and each connection to it lands through an mcon, so the diodes give
+every spare output its contact and met1 in the base layers. An ECO then
+reuses the contacts of the base layers and leaves li1 unchanged, and the
+diode guards the net that a used spare drives against antennas.
 
 =========================  =====  ================================================
 Cell                       Count  Use
@@ -588,13 +595,13 @@ Cell                       Count  Use
 ``mux2_2``                 1      Selection, enables
 ``buf_4``                  1      Long wires and slew repair
 ``dfrtp_1``                1      State, with asynchronous reset
-``diode_2``                2      Antenna repair of rerouted nets
+``diode_2``                11     One on each spare output
 ``conb_1``                 1      Tie cell of the cluster
 =========================  =====  ================================================
 
 Every spare input, the flop's D, clock and reset included, is held low by
-its cluster's one tie cell, and every output is open. The flop is thus held
-in reset. The spare flops are plain ``dfrtp_1`` without scan, so they are
+its cluster's one tie cell, and every output drives only its diode, on a net
+of its own named ``SPARE_out``. The flop is thus held in reset. The spare flops are plain ``dfrtp_1`` without scan, so they are
 on no chain, and the floorplan check counts only scan flops on chains. The
 gates and tie cells cannot be touched by repair, timing recovery or the tie
 stage of the clock-tree step, which gives every other tie load its own tie
@@ -606,7 +613,7 @@ c and row r is ``spare_xCyR`` and the control port's clusters are
 ``spare_p0`` to ``spare_p2``. A cluster's cells are ``CLUSTER_KIND_N`` (for
 example ``spare_x4y2_nand2_2_1``), its tie cell ``CLUSTER_tie`` and its tie
 net ``CLUSTER_low``. A spare is free while all its inputs are on its
-cluster's tie net and its output is open.
+cluster's tie net and its output drives its diode alone.
 
 The spares count in the utilization of both outlines. Placement trials of
 the base and shorter outlines with the spares gave the figures below, which
@@ -617,9 +624,9 @@ Item                            Base           Shorter
 ==============================  =============  =============
 Clusters in the corridor        18             18
 Clusters at the control port    3              3
-Spare cells and tie cells       294            294
-Area (um2)                      2,155          2,155
-Share of the free area          0.23 point     0.26 point
+Spare cells, diodes, ties       483            483
+Area (um2)                      2,628          2,628
+Share of the free area          0.28 point     0.32 point
 Farthest corridor point (um)    253.6          240.0
 Farthest other point (um)       1194.8         1194.8
 ==============================  =============  =============

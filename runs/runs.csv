@@ -32,3 +32,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 021_signoff_new_outline,2026-12-21,f8e9044,short,final (full sign-off: PASS),+1.028,0.000,+0.123,0,0,386512
 022_release_1_0,2026-12-21,bce15b4,base,final (fresh clone; make signoff and --release: PASS),+0.267,0.000,+0.125,0,0,379841
 022_release_1_0,2026-12-21,bce15b4,short,final (fresh clone; make signoff and --release: PASS),+1.028,0.000,+0.123,0,0,386512
+023_base_layers_with_spares,2026-12-21,cb74416,base,final (full sign-off: PASS),+0.286,0.000,+0.093,0,0,381984
+023_base_layers_with_spares,2026-12-21,cb74416,short,final (full sign-off: FAIL on ir and electrical),+0.472,0.000,+0.114,0,0,392837

@@ -1,31 +1,31 @@
 name,figure,value
 spc,bench_latency_cycles,267
 spc,bench_line_cycles,257
-spc,cell_area_um2,379841
+spc,cell_area_um2,381984
 spc,core_area_um2,3.00948e+06
 spc,die_area_um2,3.05776e+06
 spc,excepted_endpoints,24
 spc,exceptions,5
-spc,hold_slack_ns,0.12546
+spc,hold_slack_ns,0.093096
 spc,max_delays_ns,6
 spc,period_ns,12
-spc,power_mw,130.039
-spc,setup_slack_ns,0.26666
+spc,power_mw,130.125
+spc,setup_slack_ns,0.286423
 spc,synth_cells,25270
 spc,timed_endpoints,33192
-spc,wire_length_um,1.69685e+06
+spc,wire_length_um,1.66197e+06
 spc_short,bench_latency_cycles,267
 spc_short,bench_line_cycles,257
-spc_short,cell_area_um2,386512
+spc_short,cell_area_um2,392837
 spc_short,core_area_um2,2.89169e+06
 spc_short,die_area_um2,2.93947e+06
 spc_short,excepted_endpoints,24
 spc_short,exceptions,5
-spc_short,hold_slack_ns,0.123486
+spc_short,hold_slack_ns,0.113581
 spc_short,max_delays_ns,6
 spc_short,period_ns,12
-spc_short,power_mw,131.318
-spc_short,setup_slack_ns,1.02773
+spc_short,power_mw,132.324
+spc_short,setup_slack_ns,0.471766
 spc_short,synth_cells,25270
 spc_short,timed_endpoints,33192
-spc_short,wire_length_um,1.65523e+06
+spc_short,wire_length_um,1.71492e+06

@@ -83,8 +83,11 @@ if {[llength $bare_clock_drivers] > 0} {
 # Register and SRAM clock pins, and the clock inputs of the clock gates. The
 # arrival of a sink is midway between its early and late arrival, as for the
 # mean arrival that the port budgets count from.
+# Spare flops have their clock tied low until an ECO uses them, and are no
+# sinks.
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} { continue }
   dict set sinks [get_full_name $pin] $pin
 }
 foreach gate [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] {
