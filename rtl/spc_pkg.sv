@@ -57,7 +57,7 @@ package spc_pkg;
   localparam logic [11:0] ADDR_SATURATIONS = 12'h014;
   localparam logic [11:0] ADDR_CORE_RESETS = 12'h018;
   localparam logic [11:0] ADDR_EXPONENTS   = 12'h01C;
-  localparam logic [31:0] ID_VALUE         = 32'h5350_4301;
+  localparam logic [31:0] ID_VALUE         = 32'h5350_4302;
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY   = 2'b00;

@@ -102,15 +102,23 @@ module spc_regs
   // Address decode
   logic       table_hit;
   logic       motion_hit;
+  logic       register_hit;
+  logic       writable_hit;
   logic [3:0] motion_index;
   logic       motion_is_rate;
   logic       register_write;
+  logic       access_error;
 
   assign table_hit      = access_address[11];
   assign motion_hit     = access_address[11:7] == ADDR_MOTION[11:7];
+  assign register_hit   = access_address[11:5] == ADDR_ID[11:5];
+  assign writable_hit   = access_address == ADDR_CONTROL[11:2] || access_address == ADDR_STATUS[11:2];
   assign motion_index   = access_address[6:3];
   assign motion_is_rate = access_address[2];
   assign register_write = state == EXECUTE && access_write && !table_hit;
+
+  // Unmapped address, or a write to a read-only register
+  assign access_error = (!register_hit && !motion_hit) || (access_write && register_hit && !writable_hit);
 
   // Next request code
   logic [1:0] next_request;
@@ -154,7 +162,7 @@ module spc_regs
             state <= TABLE_WAIT;
           end else begin
             state          <= access_write ? WRITE_RESPONSE : READ_RESPONSE;
-            response_error <= 1'b0;
+            response_error <= access_error;
           end
         end
 
