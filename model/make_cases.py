@@ -216,6 +216,21 @@ def check_events(name, stream, model):
                 fail(f"stream not idle around core reset at {start}")
 
 
+def check_responses(name, setup, events, reads):
+    """The testbench expects OKAY for every write and read of a case."""
+    writes = list(setup)
+    writes += [(address, data) for _, kind, address, data in events
+               if kind == spc.EVENT_WRITE]
+    for address, _ in writes:
+        if spc.access_response(address, True) != spc.RESP_OKAY:
+            raise RuntimeError(f"case {name}: write of 0x{address:03x} "
+                               "would end in SLVERR")
+    for address in reads:
+        if spc.access_response(address, False) != spc.RESP_OKAY:
+            raise RuntimeError(f"case {name}: read of 0x{address:03x} "
+                               "would end in SLVERR")
+
+
 # =============================================================================
 # Case definitions
 # =============================================================================
@@ -244,6 +259,8 @@ class Case:
         self.model = spc.run(self.stream.cycles, self.setup,
                              self.stream.events)
         check_events(self.name, self.stream, self.model)
+        check_responses(self.name, self.setup, self.stream.events,
+                        self.reads)
         if self.stream.now > MAX_CYCLES:
             raise RuntimeError(f"case {self.name}: {self.stream.now} cycles")
         return self.model

@@ -35,7 +35,13 @@ ADDR_EXPONENTS = 0x01C
 ADDR_OFFSET = 0x100
 ADDR_RATE = 0x104
 ADDR_TABLE = 0x800
-ID_VALUE = 0x53504301
+ADDR_UNMAPPED = 0x020
+ID_VALUE = 0x53504302
+WRITABLE_REGISTERS = (ADDR_CONTROL, ADDR_STATUS)
+
+# AXI responses
+RESP_OKAY = 0b00
+RESP_SLVERR = 0b10
 
 # STATUS bits
 STATUS_BROKEN = 1 << 0
@@ -62,6 +68,21 @@ def rate_address(subaperture):
 
 def table_address(word):
     return ADDR_TABLE + 4 * word
+
+
+def access_response(address, write):
+    """Response of the control port to an access with the core out of
+    reset. A TABLE access during a core reset ends in SLVERR, which the
+    model does not follow."""
+    address &= 0xFFC
+    if address >= ADDR_TABLE:
+        return RESP_OKAY
+    if ADDR_OFFSET <= address < ADDR_OFFSET + 8 * PASSES:
+        return RESP_OKAY
+    if address < ADDR_UNMAPPED:
+        if not write or address in WRITABLE_REGISTERS:
+            return RESP_OKAY
+    return RESP_SLVERR
 
 
 # =============================================================================
@@ -397,6 +418,9 @@ class SpcModel:
     # -------------------------------------------------------------------------
 
     def write_register(self, address, data):
+        response = access_response(address, True)
+        if response != RESP_OKAY:
+            return response
         address &= 0xFFC
         data &= MASK32
         if address == ADDR_CONTROL:
@@ -411,6 +435,7 @@ class SpcModel:
                 self.offsets[subaperture] = data
         elif address >= ADDR_TABLE:
             self.table[(address >> 2) & 0x1FF] = data
+        return response
 
     def read_register(self, address):
         address &= 0xFFC

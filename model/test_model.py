@@ -126,6 +126,8 @@ def test_constants_match_package():
     assert spc.atan_table() == spc.read_atan_table()
     text = spc.read_package()
     assert re.search(r"GAIN\s*=\s*15'd(\d+)", text).group(1) == str(spc.GAIN)
+    identity = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)", text).group(1)
+    assert int(identity.replace("_", ""), 16) == spc.ID_VALUE == 0x53504302
 
 
 # =============================================================================
@@ -393,6 +395,61 @@ def test_exponents_kept_until_first_write():
 
 
 # =============================================================================
+# Control port
+# =============================================================================
+
+READ_ONLY = [spc.ADDR_ID, spc.ADDR_LINES_IN, spc.ADDR_LINES_OUT,
+             spc.ADDR_SATURATIONS, spc.ADDR_CORE_RESETS, spc.ADDR_EXPONENTS]
+
+
+def port_state(model):
+    return (model.control, list(model.offsets), list(model.rates),
+            list(model.table), model.status, model.lines_in,
+            model.lines_out, model.saturations, model.core_resets,
+            [model.read_register(address) for address in READ_ONLY])
+
+
+def test_responses_by_address():
+    unmapped = set(range(0x020, 0x100, 4)) | set(range(0x180, 0x800, 4))
+    for address in range(0, 0x1000, 4):
+        if address in unmapped:
+            expected = (spc.RESP_SLVERR, spc.RESP_SLVERR)
+        elif address in READ_ONLY:
+            expected = (spc.RESP_OKAY, spc.RESP_SLVERR)
+        else:
+            expected = (spc.RESP_OKAY, spc.RESP_OKAY)
+        for offset in range(4):
+            assert (spc.access_response(address + offset, False),
+                    spc.access_response(address + offset, True)) == expected
+
+
+def test_refused_writes_change_nothing():
+    pixels = constant_pixels(20000, -20000)
+    stimulus = []
+    for _ in range(spc.PASSES):
+        stimulus += line(0, pixels)
+    setup = [(spc.ADDR_CONTROL, 1), (spc.offset_address(3), 0x1234),
+             (spc.table_address(9), 0x5678)]
+    model = spc.run(stimulus + idle(8), setup)
+    model.core_resets = 2
+    before = port_state(model)
+    assert before[-1][1:] == [16, 1, 0, 2, 4]
+
+    refused = READ_ONLY + [0x020, 0x024, 0x0FC, 0x180, 0x184, 0x7FC, 0x403]
+    for address in refused:
+        assert model.write_register(address, spc.MASK32) == spc.RESP_SLVERR
+        assert port_state(model) == before
+    for address in set(refused) - set(READ_ONLY):
+        assert model.read_register(address) == 0
+
+    assert model.write_register(spc.ADDR_CONTROL, 0) == spc.RESP_OKAY
+    assert model.write_register(spc.rate_address(15), 7) == spc.RESP_OKAY
+    assert model.write_register(spc.table_address(511), 9) == spc.RESP_OKAY
+    assert (model.control, model.rates[15], model.table[511]) == (0, 7, 9)
+    assert model.read_register(spc.ADDR_ID) == 0x53504302
+
+
+# =============================================================================
 # Case generator guards
 # =============================================================================
 
@@ -414,6 +471,25 @@ def test_case_checks_reject_close_events():
         except RuntimeError:
             continue
         raise AssertionError(f"event kind {kind} at {cycle} was accepted")
+
+
+def test_case_checks_reject_refused_accesses():
+    setup = [(spc.ADDR_CONTROL, 1), (spc.table_address(4), 0)]
+    events = [(10, spc.EVENT_WRITE, spc.ADDR_STATUS, 0xF),
+              (20, spc.EVENT_CORE_RESET, 0, 8)]
+    reads = make_cases.STATUS_READS + [spc.ADDR_CORE_RESETS]
+    make_cases.check_responses("mapped", setup, events, reads)
+
+    for bad_setup, bad_events, bad_reads in (
+            (setup + [(spc.ADDR_LINES_IN, 0)], events, reads),
+            (setup, events + [(30, spc.EVENT_WRITE, 0x0A0, 1)], reads),
+            (setup, events, reads + [0x180])):
+        try:
+            make_cases.check_responses("refused", bad_setup, bad_events,
+                                       bad_reads)
+        except RuntimeError:
+            continue
+        raise AssertionError("an access that ends in SLVERR was accepted")
 
 
 # =============================================================================
