@@ -62,7 +62,8 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=table_reset",
-      "+test=requests"
+      "+test=requests",
+      "+test=responses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,6 +159,10 @@ module spc_tb;
   localparam int          LINE_CYCLES  = BEATS + 1;
   localparam int          DRAIN_CYCLES = 600;
 
+  // ID is checked against its value here, not the package's, so that a
+  // design and package left at an earlier revision fail.
+  localparam logic [31:0] EXPECTED_ID = 32'h5350_4302;
+
   localparam logic [31:0] STATUS_BROKEN     = 32'h0000_0001;
   localparam logic [31:0] STATUS_OVERPASS   = 32'h0000_0002;
   localparam logic [31:0] STATUS_STRAY      = 32'h0000_0008;
@@ -665,7 +669,6 @@ module spc_tb;
   // Directed run: registers
   // ==========================================================================
   task automatic test_registers();
-    logic [11:0] unmapped [8];
     logic [31:0] merged;
     logic [31:0] pattern;
 
@@ -674,7 +677,7 @@ module spc_tb;
 
     // Reset values
     $display("TEST registers: reset values");
-    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_ID, EXPECTED_ID, "ID");
     expect_reg(ADDR_CONTROL, 32'h0, "CONTROL reset");
     expect_reg(ADDR_STATUS, 32'h0, "STATUS reset");
     expect_reg(ADDR_LINES_IN, 32'h0, "LINES_IN reset");
@@ -688,9 +691,9 @@ module spc_tb;
     end
 
     // Byte address bits 1:0 are ignored
-    expect_reg(ADDR_ID + 12'd1, ID_VALUE, "ID at byte 1");
-    expect_reg(ADDR_ID + 12'd2, ID_VALUE, "ID at byte 2");
-    expect_reg(ADDR_ID + 12'd3, ID_VALUE, "ID at byte 3");
+    expect_reg(ADDR_ID + 12'd1, EXPECTED_ID, "ID at byte 1");
+    expect_reg(ADDR_ID + 12'd2, EXPECTED_ID, "ID at byte 2");
+    expect_reg(ADDR_ID + 12'd3, EXPECTED_ID, "ID at byte 3");
 
     // Motion terms, every word with its own value
     $display("TEST registers: motion terms and byte strobes");
@@ -727,36 +730,6 @@ module spc_tb;
     expect_masked(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL.ENABLE after a write without strobes");
     axi.write_expect(ADDR_CONTROL, 32'h0, ALL_BYTES, OKAY);
     expect_masked(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL.ENABLE cleared");
-
-    // Read-only registers ignore writes
-    $display("TEST registers: read-only and unmapped addresses");
-    write_reg(ADDR_ID, 32'h0);
-    write_reg(ADDR_LINES_IN, ALL_BITS);
-    write_reg(ADDR_LINES_OUT, ALL_BITS);
-    write_reg(ADDR_SATURATIONS, ALL_BITS);
-    write_reg(ADDR_CORE_RESETS, ALL_BITS);
-    write_reg(ADDR_EXPONENTS, ALL_BITS);
-    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
-    expect_reg(ADDR_LINES_IN, 32'h0, "LINES_IN after a write");
-    expect_reg(ADDR_LINES_OUT, 32'h0, "LINES_OUT after a write");
-    expect_reg(ADDR_SATURATIONS, 32'h0, "SATURATIONS after a write");
-    expect_reg(ADDR_CORE_RESETS, 32'h0, "CORE_RESETS after a write");
-    expect_reg(ADDR_EXPONENTS, 32'h0, "EXPONENTS after a write");
-
-    // Unmapped addresses read zero and ignore writes
-    unmapped = '{12'h020, 12'h024, 12'h0FC, 12'h180, 12'h184, 12'h400, 12'h7FC, 12'h0A0};
-    foreach (unmapped[i])
-      write_reg(unmapped[i], ALL_BITS);
-    foreach (unmapped[i])
-      expect_reg(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
-    expect_reg(ADDR_ID, ID_VALUE, "ID after unmapped writes");
-    expect_masked(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL after unmapped writes");
-    for (int s = 0; s < PASSES; s++) begin
-      if (s != 0 && s != 3) begin
-        expect_reg(ADDR_OFFSET + 12'(8 * s), table_pattern(s, 1), $sformatf("OFFSET[%0d] after unmapped writes", s));
-        expect_reg(ADDR_RATE + 12'(8 * s), table_pattern(s, 2), $sformatf("RATE[%0d] after unmapped writes", s));
-      end
-    end
 
     // Write and read presented together
     $display("TEST registers: write and read in one cycle");
@@ -1072,6 +1045,36 @@ module spc_tb;
   // pending access with SLVERR, and a control-port reset abandons it.
   localparam int PENDING_STEPS = 40;
 
+  task automatic reset_after_acceptance(input  bit     is_write,
+                                        input  int     step,
+                                        input  bit     control_reset,
+                                        input  longint responses,
+                                        output int     pending);
+    int waited;
+    waited = 0;
+    while (waited <= axi.timeout_cycles) begin
+      @(posedge aclk_sample);
+      if (is_write && s_axi_awvalid && s_axi_awready === 1'b1)
+        break;
+      if (!is_write && s_axi_arvalid && s_axi_arready === 1'b1)
+        break;
+      waited++;
+    end
+    #(period_ns / 4.0 + step * period_ns / 2.0 + period_ns / 8.0);
+    if (is_write)
+      pending = (axi.write_responses == responses && s_axi_bvalid !== 1'b1) ? 1 : 0;
+    else
+      pending = (axi.read_responses == responses && s_axi_rvalid !== 1'b1) ? 1 : 0;
+    if (control_reset)
+      s_axi_aresetn = 1'b0;
+    else
+      rst_n = 1'b0;
+    repeat (4)
+      @(negedge clk);
+    s_axi_aresetn = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
   task automatic pending_table_access(input  bit is_write,
                                       input  int word,
                                       input  int step,
@@ -1104,31 +1107,7 @@ module spc_tb;
         else
           axi.read_raw(table_address(word), data, resp, status);
       end
-      begin
-        int waited;
-        waited = 0;
-        while (waited <= axi.timeout_cycles) begin
-          @(posedge aclk_sample);
-          if (is_write && s_axi_awvalid && s_axi_awready === 1'b1)
-            break;
-          if (!is_write && s_axi_arvalid && s_axi_arready === 1'b1)
-            break;
-          waited++;
-        end
-        #(period_ns / 4.0 + step * period_ns / 2.0 + period_ns / 8.0);
-        if (is_write)
-          pending = (axi.write_responses == responses && s_axi_bvalid !== 1'b1) ? 1 : 0;
-        else
-          pending = (axi.read_responses == responses && s_axi_rvalid !== 1'b1) ? 1 : 0;
-        if (control_reset)
-          s_axi_aresetn = 1'b0;
-        else
-          rst_n = 1'b0;
-        repeat (4)
-          @(negedge clk);
-        s_axi_aresetn = 1'b1;
-        rst_n = 1'b1;
-      end
+      reset_after_acceptance(is_write, step, control_reset, responses, pending);
     join
 
     // Response. A control-port reset also abandons a response that was
@@ -1396,6 +1375,335 @@ module spc_tb;
   endtask
 
   // ==========================================================================
+  // Directed run: responses
+  // ==========================================================================
+  localparam int RESPONSE_STEPS = 10;
+
+  // Value that each register, motion term and table word of row 0 should
+  // hold, judged after every refused access
+  logic [31:0] expected_registers [logic [11:0]];
+
+  task automatic record_registers();
+    logic [11:0] address;
+    logic [31:0] data;
+    expected_registers.delete();
+    for (int word = 0; word < 8; word++) begin
+      address = ADDR_ID + 12'(4 * word);
+      axi.read_value(address, data, "register record");
+      expected_registers[address] = data;
+    end
+    for (int word = 0; word < 2 * PASSES; word++) begin
+      address = ADDR_OFFSET + 12'(4 * word);
+      axi.read_value(address, data, "register record");
+      expected_registers[address] = data;
+    end
+    for (int word = 0; word < 32; word++) begin
+      address = table_address(word);
+      axi.read_value(address, data, "register record");
+      expected_registers[address] = data;
+    end
+  endtask
+
+  task automatic expect_registers(input string label);
+    logic [31:0] data;
+    int          changed;
+    changed = 0;
+    foreach (expected_registers[address]) begin
+      axi.read_value(address, data, label);
+      if (data !== expected_registers[address]) begin
+        changed++;
+        if (changed <= 4)
+          fail($sformatf("%s: 0x%03h holds 0x%08h, expected 0x%08h", label, address, data, expected_registers[address]));
+      end
+    end
+    if (changed > 4)
+      fail($sformatf("%s: %0d words changed in all", label, changed));
+  endtask
+
+  // Reset values of each domain
+  function automatic void registers_after_core_reset();
+    expected_registers[ADDR_STATUS]      = 32'h0;
+    expected_registers[ADDR_LINES_IN]    = 32'h0;
+    expected_registers[ADDR_LINES_OUT]   = 32'h0;
+    expected_registers[ADDR_SATURATIONS] = 32'h0;
+    expected_registers[ADDR_EXPONENTS]   = 32'h0;
+    expected_registers[ADDR_CORE_RESETS] = expected_registers[ADDR_CORE_RESETS] + 32'd1;
+  endfunction
+
+  function automatic void registers_after_control_reset();
+    expected_registers[ADDR_CONTROL]     = 32'h0;
+    expected_registers[ADDR_CORE_RESETS] = 32'h0;
+    for (int word = 0; word < 2 * PASSES; word++)
+      expected_registers[ADDR_OFFSET + 12'(4 * word)] = 32'h0;
+  endfunction
+
+  // A refused write, then every word read back
+  task automatic refused_write(input logic [11:0] address, input string label);
+    axi.write_expect(address, ALL_BITS, ALL_BYTES, SLVERR);
+    expect_registers(label);
+  endtask
+
+  // A read of ID first leaves nonzero data in the read register, so a
+  // refused read that kept it would show.
+  task automatic refused_read(input logic [11:0] address, input string label);
+    expect_reg(ADDR_ID, EXPECTED_ID, {label, ", ID read before"});
+    axi.read_expect(address, 32'h0, ALL_BITS, SLVERR, label);
+  endtask
+
+  // A write and a read presented in one cycle, each with its own response.
+  // The write response is held back, so the read must wait for it.
+  task automatic same_cycle_responses(input logic [11:0] write_address,
+                                      input logic [1:0]  write_expected,
+                                      input logic [11:0] read_address,
+                                      input logic [31:0] read_expected,
+                                      input logic [1:0]  read_expected_resp,
+                                      input string       label);
+    logic [31:0] read_data;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    int          write_status;
+    int          read_status;
+    realtime     write_done;
+    realtime     read_done;
+
+    wait_until(odd_cycle_after(2));
+    axi.bready_delay = 6;
+    fork
+      begin
+        axi.write_raw(write_address, ALL_BITS, ALL_BYTES, write_resp, write_status);
+        write_done = $realtime;
+      end
+      begin
+        axi.read_raw(read_address, read_data, read_resp, read_status);
+        read_done = $realtime;
+      end
+    join
+    axi.bready_delay = 0;
+    if (write_status != axi.DONE || read_status != axi.DONE)
+      fail($sformatf("%s: write and read together did not complete (status %0d, %0d)", label, write_status, read_status));
+    else if (write_resp !== write_expected || read_resp !== read_expected_resp)
+      fail($sformatf("%s: write and read together gave %s and %s, expected %s and %s", label,
+                     axi.resp_name(write_resp), axi.resp_name(read_resp),
+                     axi.resp_name(write_expected), axi.resp_name(read_expected_resp)));
+    else if (read_data !== read_expected)
+      fail($sformatf("%s: read returned 0x%08h, expected 0x%08h", label, read_data, read_expected));
+    else if (read_done <= write_done)
+      fail($sformatf("%s: read response at %0t came before the write response was accepted at %0t", label, read_done, write_done));
+  endtask
+
+  // One trial: an unmapped write or read is accepted and a reset falls
+  // `step` half cycles and an eighth later. A core reset leaves the access
+  // to end in SLVERR. A control-port reset abandons an access whose
+  // response has not been accepted, and any response it does give is
+  // SLVERR.
+  task automatic pending_unmapped_access(input  bit          is_write,
+                                         input  logic [11:0] address,
+                                         input  int          step,
+                                         input  bit          control_reset,
+                                         output int          pending);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          status;
+    longint      responses;
+    bit          abandoned;
+    string       label;
+
+    label = $sformatf("%s reset %0d.%0d cycles after the %s of 0x%03h was accepted",
+                      control_reset ? "control-port" : "core", step / 2, step % 2 ? 625 : 125,
+                      is_write ? "write" : "read", address);
+    pending = 0;
+    data = 32'h0;
+    wait_until(odd_cycle_after(2));
+    responses = is_write ? axi.write_responses : axi.read_responses;
+
+    fork
+      begin
+        if (is_write)
+          axi.write_raw(address, ALL_BITS, ALL_BYTES, resp, status);
+        else
+          axi.read_raw(address, data, resp, status);
+      end
+      reset_after_acceptance(is_write, step, control_reset, responses, pending);
+    join
+
+    abandoned = control_reset && status == axi.ABANDONED;
+    if (pending && control_reset && !abandoned)
+      fail($sformatf("%s: pending access completed (%s) through the reset", label, axi.resp_name(resp)));
+    else if (!abandoned && status != axi.DONE)
+      fail($sformatf("%s: no response (%s)", label, status == axi.TIMEOUT ? "timeout" : "abandoned"));
+    else if (!abandoned && resp !== SLVERR)
+      fail($sformatf("%s: response %s, expected SLVERR", label, axi.resp_name(resp)));
+    else if (!abandoned && data !== 32'h0)
+      fail($sformatf("%s: read returned 0x%08h, expected zero", label, data));
+
+    wait_cycles(8);
+    if (control_reset)
+      registers_after_control_reset();
+    else
+      registers_after_core_reset();
+    expect_registers(label);
+  endtask
+
+  task automatic test_responses();
+    logic [11:0] read_only [6];
+    logic [11:0] unmapped [16];
+    logic [31:0] value;
+    int          pending;
+    int          caught;
+
+    watchdog_limit = 150000;
+    start_up();
+    expect_reg(ADDR_ID, EXPECTED_ID, "ID");
+
+    // Every register away from its reset value, except SATURATIONS, which
+    // no input can raise, and CONTROL, left at zero so that a stray write
+    // of ones would set it
+    for (int word = 0; word < 32; word++)
+      write_reg(table_address(word), table_pattern(word, 9));
+    for (int s = 0; s < PASSES; s++) begin
+      write_reg(ADDR_OFFSET + 12'(8 * s), table_pattern(s, 11));
+      write_reg(ADDR_RATE + 12'(8 * s), table_pattern(s, 12));
+    end
+    write_reg(ADDR_CONTROL, 32'h1);
+    core_reset_pulse(5);
+    wait_cycles(8);
+    run_zero_group(12'h000);
+    stim_clear();
+    stim_pixels(1, 32'h0);
+    stream_go(cycle + 4);
+    stream_wait();
+    wait_cycles(8);
+    write_reg(ADDR_CONTROL, 32'h0);
+    expect_reg(ADDR_STATUS, STATUS_ACTIVE | STATUS_STRAY, "STATUS before the refused accesses");
+    expect_reg(ADDR_LINES_IN, 32'd16, "LINES_IN before the refused accesses");
+    expect_reg(ADDR_LINES_OUT, 32'd1, "LINES_OUT before the refused accesses");
+    expect_reg(ADDR_CORE_RESETS, 32'd1, "CORE_RESETS before the refused accesses");
+    expect_reg(ADDR_EXPONENTS, 32'd1, "EXPONENTS before the refused accesses");
+    record_registers();
+
+    // Read-only registers
+    $display("TEST responses: read-only registers read OKAY and refuse writes");
+    read_only = '{ADDR_ID, ADDR_LINES_IN, ADDR_LINES_OUT, ADDR_SATURATIONS, ADDR_CORE_RESETS, ADDR_EXPONENTS};
+    foreach (read_only[i]) begin
+      expect_reg(read_only[i], expected_registers[read_only[i]], $sformatf("read-only 0x%03h read", read_only[i]));
+      refused_write(read_only[i], $sformatf("after a write of read-only 0x%03h", read_only[i]));
+    end
+    refused_write(ADDR_EXPONENTS + 12'd2, "after a write of read-only 0x01C at byte 2");
+
+    // Unmapped words at the ends and inside each range, and one address
+    // bit flipped from CONTROL and from OFFSET[0]
+    $display("TEST responses: unmapped addresses");
+    unmapped = '{12'h020, 12'h024, 12'h044, 12'h084, 12'h0A0, 12'h0F8, 12'h0FC, 12'h180,
+                 12'h184, 12'h204, 12'h300, 12'h404, 12'h500, 12'h6A8, 12'h7F8, 12'h7FF};
+    foreach (unmapped[i]) begin
+      refused_read(unmapped[i], $sformatf("unmapped read of 0x%03h", unmapped[i]));
+      refused_write(unmapped[i], $sformatf("after an unmapped write of 0x%03h", unmapped[i]));
+    end
+
+    $display("TEST responses: every unmapped word");
+    for (int address = 'h020; address < 'h800; address += 4) begin
+      if (address >= 'h100 && address < 'h180)
+        continue;
+      axi.write_expect(12'(address), ALL_BITS, ALL_BYTES, SLVERR);
+      axi.read_expect(12'(address), 32'h0, ALL_BITS, SLVERR, $sformatf("unmapped read of 0x%03h", address));
+    end
+    expect_registers("after a write of every unmapped word");
+
+    // Writable registers
+    $display("TEST responses: STATUS, CONTROL, motion terms and table words still take writes");
+    write_reg(ADDR_STATUS, STATUS_STRAY);
+    expected_registers[ADDR_STATUS] = STATUS_ACTIVE;
+    write_reg(ADDR_CONTROL, 32'h1);
+    expected_registers[ADDR_CONTROL] = 32'h1;
+    write_reg(ADDR_OFFSET + 12'd56, 32'h0F1E_2D3C);
+    expected_registers[ADDR_OFFSET + 12'd56] = 32'h0F1E_2D3C;
+    write_reg(ADDR_RATE + 12'd120, 32'h8070_6050);
+    expected_registers[ADDR_RATE + 12'd120] = 32'h8070_6050;
+    write_reg(table_address(5), 32'h0505_A5A5);
+    expected_registers[table_address(5)] = 32'h0505_A5A5;
+    expect_registers("after writes of STATUS, CONTROL, OFFSET[7], RATE[15] and TABLE[5]");
+    write_reg(ADDR_CONTROL, 32'h0);
+    expected_registers[ADDR_CONTROL] = 32'h0;
+
+    // Each path clears and sets the error in turn
+    $display("TEST responses: OKAY and SLVERR in turn");
+    expect_reg(table_address(3), expected_registers[table_address(3)], "TABLE[3] read");
+    axi.write_expect(12'h0C0, ALL_BITS, ALL_BYTES, SLVERR);
+    expect_reg(table_address(3), expected_registers[table_address(3)], "TABLE[3] read after SLVERR");
+    axi.read_expect(12'h200, 32'h0, ALL_BITS, SLVERR, "unmapped read after a TABLE read");
+    expect_reg(ADDR_RATE, expected_registers[ADDR_RATE], "RATE[0] read after SLVERR");
+    axi.write_expect(ADDR_LINES_OUT, ALL_BITS, ALL_BYTES, SLVERR);
+    axi.write_expect(ADDR_CONTROL, 32'h0, ALL_BYTES, OKAY);
+    axi.write_expect(ADDR_SATURATIONS, ALL_BITS, ALL_BYTES, SLVERR);
+    axi.write_expect(table_address(6), expected_registers[table_address(6)], ALL_BYTES, OKAY);
+    expect_registers("after OKAY and SLVERR in turn");
+
+    // Unmapped access and TABLE access presented together
+    $display("TEST responses: unmapped and TABLE accesses in one cycle");
+    same_cycle_responses(12'h400, SLVERR, table_address(3), expected_registers[table_address(3)], OKAY,
+                         "unmapped write with a TABLE[3] read");
+    same_cycle_responses(table_address(3), OKAY, 12'h0E0, 32'h0, SLVERR,
+                         "TABLE[3] write with an unmapped read");
+    expected_registers[table_address(3)] = ALL_BITS;
+    same_cycle_responses(ADDR_CORE_RESETS, SLVERR, ADDR_CORE_RESETS, expected_registers[ADDR_CORE_RESETS], OKAY,
+                         "CORE_RESETS write with its read");
+    expect_registers("after accesses in one cycle");
+
+    // Unmapped access in the first control-port cycle after each reset
+    $display("TEST responses: unmapped access in the first cycle after a core reset");
+    core_reset_pulse(5);
+    axi.write_expect(12'h0A0, ALL_BITS, ALL_BYTES, SLVERR);
+    registers_after_core_reset();
+    expect_registers("after an unmapped write in the first cycle after a core reset");
+    core_reset_pulse(5);
+    axi.read_expect(12'h3C0, 32'h0, ALL_BITS, SLVERR, "unmapped read in the first cycle after a core reset");
+    registers_after_core_reset();
+    expect_registers("after an unmapped read in the first cycle after a core reset");
+
+    $display("TEST responses: unmapped access in the first cycle after a control-port reset");
+    axi_reset_pulse(5);
+    axi.write_expect(12'h1C0, ALL_BITS, ALL_BYTES, SLVERR);
+    registers_after_control_reset();
+    expect_registers("after an unmapped write in the first cycle after a control-port reset");
+    axi_reset_pulse(5);
+    axi.read_expect(12'h0FC, 32'h0, ALL_BITS, SLVERR, "unmapped read in the first cycle after a control-port reset");
+    registers_after_control_reset();
+    expect_registers("after an unmapped read in the first cycle after a control-port reset");
+
+    // Motion terms set again, so that a stray write shows through the
+    // control-port resets below
+    for (int s = 0; s < PASSES; s++) begin
+      value = table_pattern(s, 13);
+      write_reg(ADDR_OFFSET + 12'(8 * s), value);
+      expected_registers[ADDR_OFFSET + 12'(8 * s)] = value;
+    end
+
+    // Resets falling while an unmapped access is pending
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      bit    is_write;
+      bit    control_reset;
+      string name;
+      is_write = sweep % 2 == 0;
+      control_reset = sweep >= 2;
+      name = $sformatf("%s reset falling while an unmapped %s is pending",
+                       control_reset ? "control-port" : "core", is_write ? "write" : "read");
+      $display("TEST responses: %s", name);
+      caught = 0;
+      for (int step = 0; step < RESPONSE_STEPS; step++) begin
+        pending_unmapped_access(is_write, is_write ? 12'h5A4 : 12'h03C, step, control_reset, pending);
+        caught += pending;
+      end
+      if (caught == 0)
+        fail($sformatf("%s: no trial met a pending access", name));
+      else
+        $display("%0d of %0d trials met a pending access", caught, RESPONSE_STEPS);
+    end
+
+    expect_reg(ADDR_ID, EXPECTED_ID, "ID at the end");
+    expect_lines(1, "responses run");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   // Each kind of run has its own initial block, which keeps every compiled
@@ -1414,7 +1722,8 @@ module spc_tb;
       case_dir = {"tests/cases/", test_name};
     $display("run %s, core clock %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"workload", "ramp", "fullscale", "rotator", "errors", "enable",
-                            "core_reset", "axi_reset", "registers", "table_reset", "requests"})) begin
+                            "core_reset", "axi_reset", "registers", "table_reset", "requests",
+                            "responses"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1461,6 +1770,14 @@ module spc_tb;
     if (selected_test() == "requests") begin
       #0;
       test_requests();
+      finish_run();
+    end
+  end
+
+  initial begin : responses_run
+    if (selected_test() == "responses") begin
+      #0;
+      test_responses();
       finish_run();
     end
   end
