@@ -1439,8 +1439,8 @@ module spc_tb;
 
   // A refused write, then every word read back
   task automatic refused_write(input logic [11:0] address, input string label);
-    axi.write_expect(address, ALL_BITS, ALL_BYTES, SLVERR);
-    expect_registers(label);
+    axi.write_labelled(address, ALL_BITS, ALL_BYTES, SLVERR, label);
+    expect_registers({"after ", label});
   endtask
 
   // A read of ID first leaves nonzero data in the read register, so a
@@ -1586,9 +1586,9 @@ module spc_tb;
     read_only = '{ADDR_ID, ADDR_LINES_IN, ADDR_LINES_OUT, ADDR_SATURATIONS, ADDR_CORE_RESETS, ADDR_EXPONENTS};
     foreach (read_only[i]) begin
       expect_reg(read_only[i], expected_registers[read_only[i]], $sformatf("read-only 0x%03h read", read_only[i]));
-      refused_write(read_only[i], $sformatf("after a write of read-only 0x%03h", read_only[i]));
+      refused_write(read_only[i], $sformatf("write of read-only 0x%03h", read_only[i]));
     end
-    refused_write(ADDR_EXPONENTS + 12'd2, "after a write of read-only 0x01C at byte 2");
+    refused_write(ADDR_EXPONENTS + 12'd2, "write of read-only 0x01C at byte 2");
 
     // Unmapped words at the ends and inside each range, and one address
     // bit flipped from CONTROL and from OFFSET[0]
@@ -1597,14 +1597,14 @@ module spc_tb;
                  12'h184, 12'h204, 12'h300, 12'h404, 12'h500, 12'h6A8, 12'h7F8, 12'h7FF};
     foreach (unmapped[i]) begin
       refused_read(unmapped[i], $sformatf("unmapped read of 0x%03h", unmapped[i]));
-      refused_write(unmapped[i], $sformatf("after an unmapped write of 0x%03h", unmapped[i]));
+      refused_write(unmapped[i], $sformatf("unmapped write of 0x%03h", unmapped[i]));
     end
 
     $display("TEST responses: every unmapped word");
     for (int address = 'h020; address < 'h800; address += 4) begin
       if (address >= 'h100 && address < 'h180)
         continue;
-      axi.write_expect(12'(address), ALL_BITS, ALL_BYTES, SLVERR);
+      axi.write_labelled(12'(address), ALL_BITS, ALL_BYTES, SLVERR, $sformatf("unmapped write of 0x%03h", address));
       axi.read_expect(12'(address), 32'h0, ALL_BITS, SLVERR, $sformatf("unmapped read of 0x%03h", address));
     end
     expect_registers("after a write of every unmapped word");
@@ -1628,14 +1628,14 @@ module spc_tb;
     // Each path clears and sets the error in turn
     $display("TEST responses: OKAY and SLVERR in turn");
     expect_reg(table_address(3), expected_registers[table_address(3)], "TABLE[3] read");
-    axi.write_expect(12'h0C0, ALL_BITS, ALL_BYTES, SLVERR);
+    axi.write_labelled(12'h0C0, ALL_BITS, ALL_BYTES, SLVERR, "unmapped write after a TABLE read");
     expect_reg(table_address(3), expected_registers[table_address(3)], "TABLE[3] read after SLVERR");
     axi.read_expect(12'h200, 32'h0, ALL_BITS, SLVERR, "unmapped read after a TABLE read");
     expect_reg(ADDR_RATE, expected_registers[ADDR_RATE], "RATE[0] read after SLVERR");
-    axi.write_expect(ADDR_LINES_OUT, ALL_BITS, ALL_BYTES, SLVERR);
-    axi.write_expect(ADDR_CONTROL, 32'h0, ALL_BYTES, OKAY);
-    axi.write_expect(ADDR_SATURATIONS, ALL_BITS, ALL_BYTES, SLVERR);
-    axi.write_expect(table_address(6), expected_registers[table_address(6)], ALL_BYTES, OKAY);
+    axi.write_labelled(ADDR_LINES_OUT, ALL_BITS, ALL_BYTES, SLVERR, "LINES_OUT write after a RATE[0] read");
+    axi.write_labelled(ADDR_CONTROL, 32'h0, ALL_BYTES, OKAY, "CONTROL write after SLVERR");
+    axi.write_labelled(ADDR_SATURATIONS, ALL_BITS, ALL_BYTES, SLVERR, "SATURATIONS write after OKAY");
+    axi.write_labelled(table_address(6), expected_registers[table_address(6)], ALL_BYTES, OKAY, "TABLE[6] write after SLVERR");
     expect_registers("after OKAY and SLVERR in turn");
 
     // Unmapped access and TABLE access presented together
@@ -1652,7 +1652,7 @@ module spc_tb;
     // Unmapped access in the first control-port cycle after each reset
     $display("TEST responses: unmapped access in the first cycle after a core reset");
     core_reset_pulse(5);
-    axi.write_expect(12'h0A0, ALL_BITS, ALL_BYTES, SLVERR);
+    axi.write_labelled(12'h0A0, ALL_BITS, ALL_BYTES, SLVERR, "unmapped write in the first cycle after a core reset");
     registers_after_core_reset();
     expect_registers("after an unmapped write in the first cycle after a core reset");
     core_reset_pulse(5);
@@ -1662,7 +1662,7 @@ module spc_tb;
 
     $display("TEST responses: unmapped access in the first cycle after a control-port reset");
     axi_reset_pulse(5);
-    axi.write_expect(12'h1C0, ALL_BITS, ALL_BYTES, SLVERR);
+    axi.write_labelled(12'h1C0, ALL_BITS, ALL_BYTES, SLVERR, "unmapped write in the first cycle after a control-port reset");
     registers_after_control_reset();
     expect_registers("after an unmapped write in the first cycle after a control-port reset");
     axi_reset_pulse(5);

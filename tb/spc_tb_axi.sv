@@ -382,6 +382,14 @@ module spc_tb_axi (
     post_write(address, data, strobes, expected, CHECK_RESP, "axi");
   endtask
 
+  task automatic write_labelled(input logic [11:0] address,
+                                input logic [31:0] data,
+                                input logic [3:0]  strobes,
+                                input logic [1:0]  expected,
+                                input string       label);
+    post_write(address, data, strobes, expected, CHECK_RESP, label);
+  endtask
+
   task automatic write_raw(input  logic [11:0] address,
                            input  logic [31:0] data,
                            input  logic [3:0]  strobes,
