@@ -61,9 +61,21 @@ first and the read follows when the write response has been accepted. A read
 therefore always returns the value after every earlier accepted write.
 
 Addresses are byte addresses, and bits 1:0 are ignored. Register writes
-honour ``s_axi_wstrb`` byte by byte. Reads of unmapped addresses return zero
-with OKAY, and writes to unmapped or read-only addresses are ignored with
-OKAY. Every response is OKAY except the residual-table cases of section 4.
+honour ``s_axi_wstrb`` byte by byte. The response to each kind of access is
+listed below.
+
+============================================================  ==========  ==========
+Address                                                       Read        Write
+============================================================  ==========  ==========
+CONTROL, STATUS, OFFSET[s], RATE[s]                           OKAY        OKAY
+ID, LINES_IN, LINES_OUT, SATURATIONS, CORE_RESETS, EXPONENTS  OKAY        SLVERR
+TABLE                                                         OKAY        OKAY
+Unmapped (0x020 to 0x0FC, 0x180 to 0x7FC)                     SLVERR      SLVERR
+============================================================  ==========  ==========
+
+An access answered with SLVERR has no effect, and a read answered with
+SLVERR returns zero. A TABLE access also ends in SLVERR in the reset cases
+of section 4. No other response (EXOKAY, DECERR) is given.
 
 Registers
 =========
@@ -75,7 +87,7 @@ core domain.
 =============  ===========  ======  =====  ===========  =============================
 Address        Name         Access  Reset  Domain       Contents
 =============  ===========  ======  =====  ===========  =============================
-0x000          ID           RO      -      constant     0x53504301
+0x000          ID           RO      -      constant     0x53504302
 0x004          CONTROL      RW      0      control      Bit 0 ENABLE
 0x008          STATUS       W1C/RO  0      core         Sticky bits and state, below
 0x00C          LINES_IN     RO      0      core         Headers received
@@ -135,6 +147,20 @@ reset ends                                      applied, as the control port see
                                                 release one or two of its edges later
 Control-port reset with a TABLE access pending  The access is abandoned with no
                                                 response, as for any transfer
+Unmapped access and TABLE access, same cycle    Write first, and each access gets
+                                                the response it would get alone
+Core reset with an unmapped access pending      SLVERR with no effect and read data
+                                                zero
+Unmapped access after a core reset              SLVERR with no effect and read data
+                                                zero, in the first cycle after the
+                                                release as in any other
+Control-port reset, unmapped access pending     The access is abandoned with no
+                                                response, as for any transfer
+Unmapped access after a control-port reset      An access presented in the first
+                                                cycle after the release waits until
+                                                the slave leaves reset, and then
+                                                gets SLVERR with no effect and read
+                                                data zero
 STATUS clear and an event on that bit, same     Bit stays set
 cycle
 Core reset and a header, same cycle             The header is ignored

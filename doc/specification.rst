@@ -680,8 +680,22 @@ Revisions
 
 Revision 1.0 is the first release, signed off in both outlines from one
 netlist. Revision 1.1 changes the control port's responses (the
-Samarium-SPC Interface, Responses) and the ID value, and is made in metal
+Samarium-SPC Interface, section 2) and the ID value, and is made in metal
 only on layouts whose base layers hold the spare cells.
+
+Revision 1.1
+------------
+
+Revision 1.1 changes the control port only. An access of an unmapped address
+and a write of a read-only register are answered with SLVERR, read data zero
+and no effect, where revision 1.0 answered OKAY. An upset address bit on the
+chip's control interconnect then reaches the processor as an error and is not
+lost as an OKAY. ID reads 0x53504302 in place of 0x53504301. TABLE accesses
+keep their responses. The rules are given in the Samarium-SPC Interface,
+section 2.
+
+The change adds decode logic and no register, so that it can be made in the
+layout as a metal-only ECO on spare gates.
 
 Metal-only changes
 ------------------
@@ -709,4 +723,3 @@ spares of the same kind near the logic they join, and only the nets whose
 pins change are routed again. The layouts are compared with their base
 layers for the same cells in the same places, the same pins and outline, and
 the held layers.
-
