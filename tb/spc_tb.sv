@@ -1039,12 +1039,7 @@ module spc_tb;
   endtask
 
 
-  // One trial: a table write or read is accepted, and `step` half cycles and
-  // an eighth later a reset falls, away from any clock edge. The access was
-  // pending if no response had been raised by then. A core reset must end a
-  // pending access with SLVERR, and a control-port reset abandons it.
-  localparam int PENDING_STEPS = 40;
-
+  // Reset falling `step` half cycles and an eighth after an acceptance
   task automatic reset_after_acceptance(input  bit     is_write,
                                         input  int     step,
                                         input  bit     control_reset,
@@ -1074,6 +1069,12 @@ module spc_tb;
     s_axi_aresetn = 1'b1;
     rst_n = 1'b1;
   endtask
+
+  // One trial: a table write or read is accepted, and `step` half cycles and
+  // an eighth later a reset falls, away from any clock edge. The access was
+  // pending if no response had been raised by then. A core reset must end a
+  // pending access with SLVERR, and a control-port reset abandons it.
+  localparam int PENDING_STEPS = 40;
 
   task automatic pending_table_access(input  bit is_write,
                                       input  int word,
@@ -1637,6 +1638,19 @@ module spc_tb;
     axi.write_labelled(ADDR_SATURATIONS, ALL_BITS, ALL_BYTES, SLVERR, "SATURATIONS write after OKAY");
     axi.write_labelled(table_address(6), expected_registers[table_address(6)], ALL_BYTES, OKAY, "TABLE[6] write after SLVERR");
     expect_registers("after OKAY and SLVERR in turn");
+
+    // A held response keeps its data. The TABLE read first leaves the
+    // table handshake complete, which must not reach the read data later.
+    $display("TEST responses: responses held by a low ready");
+    axi.rready_delay = 6;
+    axi.bready_delay = 6;
+    expect_reg(table_address(3), expected_registers[table_address(3)], "TABLE[3] read held");
+    axi.read_expect(12'h300, 32'h0, ALL_BITS, SLVERR, "unmapped read held after a TABLE read");
+    expect_reg(ADDR_EXPONENTS, expected_registers[ADDR_EXPONENTS], "EXPONENTS read held after an unmapped read");
+    axi.write_labelled(12'h0B0, ALL_BITS, ALL_BYTES, SLVERR, "unmapped write held");
+    axi.write_labelled(ADDR_STATUS, 32'h0, ALL_BYTES, OKAY, "STATUS write held after SLVERR");
+    axi.rready_delay = 0;
+    axi.bready_delay = 0;
 
     // Unmapped access and TABLE access presented together
     $display("TEST responses: unmapped and TABLE accesses in one cycle");

@@ -37,6 +37,7 @@ module spc_tb_axi (
   int     errors          = 0;
   int     timeout_cycles  = 200;
   int     bready_delay    = 0;
+  int     rready_delay    = 0;
   bit     checks_on       = 0;
   longint write_responses = 0;
   longint read_responses  = 0;
@@ -225,9 +226,12 @@ module spc_tb_axi (
 
     // Data
     waited = 0;
+    if (rready_delay > 0)
+      rready = 1'b0;
     forever begin
       @(posedge sample or negedge aresetn);
       if (!aresetn) begin
+        rready = 1'b1;
         status = ABANDONED;
         return;
       end
@@ -242,7 +246,10 @@ module spc_tb_axi (
       end
       @(negedge sample);
       waited++;
+      if (rready_delay > 0 && waited == rready_delay)
+        rready = 1'b1;
       if (waited > timeout_cycles) begin
+        rready = 1'b1;
         status = TIMEOUT;
         return;
       end
@@ -434,6 +441,36 @@ module spc_tb_axi (
   always @(negedge aresetn) begin
     writes_open = 0;
     reads_open = 0;
+  end
+
+  // A response held by a low ready must not change until it is taken
+  logic        write_held = 1'b0;
+  logic        read_held  = 1'b0;
+  logic [1:0]  held_bresp;
+  logic [1:0]  held_rresp;
+  logic [31:0] held_rdata;
+
+  always @(posedge sample or negedge aresetn) begin
+    if (!aresetn) begin
+      write_held = 1'b0;
+      read_held = 1'b0;
+    end else begin
+      if (write_held && bvalid === 1'b1 && bresp !== held_bresp) begin
+        errors++;
+        $display("FAIL axi port: held write response changed from %s to %s at %0t",
+                 resp_name(held_bresp), resp_name(bresp), $time);
+      end
+      if (read_held && rvalid === 1'b1 && {rresp, rdata} !== {held_rresp, held_rdata}) begin
+        errors++;
+        $display("FAIL axi port: held read response changed from %s 0x%08h to %s 0x%08h at %0t",
+                 resp_name(held_rresp), held_rdata, resp_name(rresp), rdata, $time);
+      end
+      write_held = bvalid === 1'b1 && bready !== 1'b1;
+      read_held = rvalid === 1'b1 && rready !== 1'b1;
+      held_bresp = bresp;
+      held_rresp = rresp;
+      held_rdata = rdata;
+    end
   end
 
   always @(posedge sample) begin
