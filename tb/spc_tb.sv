@@ -1507,11 +1507,18 @@ module spc_tb;
     int          status;
     longint      responses;
     bit          abandoned;
+    string       reset_name;
+    string       access;
     string       label;
 
+    reset_name = "core";
+    if (control_reset)
+      reset_name = "control-port";
+    access = "read";
+    if (is_write)
+      access = "write";
     label = $sformatf("%s reset %0d.%0d cycles after the %s of 0x%03h was accepted",
-                      control_reset ? "control-port" : "core", step / 2, step % 2 ? 625 : 125,
-                      is_write ? "write" : "read", address);
+                      reset_name, step / 2, step % 2 ? 625 : 125, access, address);
     pending = 0;
     data = 32'h0;
     wait_until(odd_cycle_after(2));
@@ -1696,11 +1703,18 @@ module spc_tb;
     for (int sweep = 0; sweep < 4; sweep++) begin
       bit    is_write;
       bit    control_reset;
+      string reset_name;
+      string access;
       string name;
       is_write = sweep % 2 == 0;
       control_reset = sweep >= 2;
-      name = $sformatf("%s reset falling while an unmapped %s is pending",
-                       control_reset ? "control-port" : "core", is_write ? "write" : "read");
+      reset_name = "core";
+      if (control_reset)
+        reset_name = "control-port";
+      access = "read";
+      if (is_write)
+        access = "write";
+      name = $sformatf("%s reset falling while an unmapped %s is pending", reset_name, access);
       $display("TEST responses: %s", name);
       caught = 0;
       for (int step = 0; step < RESPONSE_STEPS; step++) begin
