@@ -6,12 +6,26 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Layouts: the base layers of each outline, and the revision 1.1 ECO made on
+# them, which is the release. Each has its own folder and sign-off name.
+SIGNOFF_NAME_base      = spc
+SIGNOFF_NAME_short     = spc_short
+SIGNOFF_NAME_base_eco  = spc_eco
+SIGNOFF_NAME_short_eco = spc_short_eco
+RELEASE_LAYOUTS       := base_eco short_eco
+
+# The outline of a layout, and the layout of the same kind in each outline
+outline_of    = $(patsubst %_eco,%,$(1))
+base_layout   = $(patsubst short%,base%,$(1))
+short_layout  = $(patsubst base%,short%,$(1))
+
 include flow/content.mk
 include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/revision.mk
 
 SIGNOFF     ?= signoff
 PYTHON      ?= python3
@@ -20,7 +34,7 @@ SIGNOFF_OUT  = build/signoff
 # The hand-off rules name sign-off reports in their prerequisites
 include flow/handoff.mk
 
-.PHONY: test model-test cases cases-check function early signoff signoff-base signoff-short \
+.PHONY: test model-test cases cases-check function early signoff signoff-base-layers \
         signoff-scripts check_final picture integration-figures integration-figures-bad \
         rebuild-check rebuild-check-bad paths paths-bad sram-hold sram-hold-bad
 
@@ -57,38 +71,46 @@ cases-check: cases
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
-	$(SIGNOFF) run signoff/spc.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run signoff/spc_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
-early: $(DESIGN_DIR)/base/3_place.def
+# The placed base layers, against the RTL of release 1.0 that they hold
+early: $(DESIGN_DIR)/base/3_place.def base-release
 	$(SIGNOFF) run signoff/spc.toml --early $< --out $(SIGNOFF_OUT)/early
 
-# Both outlines from the frozen netlist to GDS, the sign-off command on each,
-# then the project's own checks of the final layouts: the floorplan targets,
-# the pin comparison, the scan shift simulation, the four-state check, the
-# integration figures, the worst paths and the SRAM hold slack. The checks
-# start once both outlines are signed off, so that make -j2 builds and signs
-# off the two outlines side by side.
-signoff: signoff-base signoff-short
+# The release: both outlines' base layers from the RTL of release 1.0, their
+# checksums against those signed off, the revision 1.1 ECO on each, and the
+# sign-off command on each ECO layout. Then the project's own checks of those
+# layouts: the floorplan targets, the pin comparison, the scan shift
+# simulation, the four-state check, the integration figures, the worst paths
+# and the SRAM hold slack. The checks start once both layouts are signed off,
+# so that make -j2 builds and signs off the two outlines side by side.
+signoff: $(foreach layout,$(RELEASE_LAYOUTS),signoff-$(layout))
 	$(MAKE) signoff-scripts
 
-signoff-base: $(DESIGN_DIR)/base/final.gds
-	$(SIGNOFF) run signoff/spc.toml --out $(SIGNOFF_OUT)/spc
+# The base layers alone, against release 1.0's RTL and bench
+signoff-base-layers: signoff-base signoff-short
 
-signoff-short: $(DESIGN_DIR)/short/final.gds
-	$(SIGNOFF) run signoff/spc_short.toml --out $(SIGNOFF_OUT)/spc_short
+signoff-base signoff-short: base-release
 
-signoff-scripts: compare_pins xcheck
-	$(MAKE) check_final OUTLINE=base
-	$(MAKE) check_final OUTLINE=short
-	$(MAKE) scan-sim OUTLINE=base SCAN_DB=$(DESIGN_DIR)/base/6_final.odb
-	$(MAKE) scan-sim OUTLINE=short SCAN_DB=$(DESIGN_DIR)/short/6_final.odb
-	$(MAKE) integration-figures OUTLINE=base
-	$(MAKE) integration-figures OUTLINE=short
-	$(MAKE) integration-figures-bad
+signoff-base_eco signoff-short_eco: $(SYNTH_DIR)/spc.v
+
+signoff-%: $(DESIGN_DIR)/%/final.gds
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME_$*).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$*)
+
+signoff-scripts: compare_pins xcheck base-layers-check base-layers-check-bad
+	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) check_final OUTLINE=$(layout)
+	)
+	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) scan-sim OUTLINE=$(layout) \
+	  SCAN_DB=$(DESIGN_DIR)/$(layout)/6_final.odb \
+	  SCAN_CHAINS=$(DESIGN_DIR)/$(call outline_of,$(layout))/reports/scan_chains.txt
+	)
+	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) integration-figures OUTLINE=$(layout)
+	)
+	$(MAKE) integration-figures-bad OUTLINE=base_eco
 	$(MAKE) paths
-	$(MAKE) sram-hold OUTLINE=base
-	$(MAKE) sram-hold OUTLINE=short
-	$(MAKE) sram-hold-bad OUTLINE=base
+	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) sram-hold OUTLINE=$(layout)
+	)
+	$(MAKE) sram-hold-bad OUTLINE=base_eco
 
 # Hold slack at the SRAM input pins at the slow and fast corners, each in a
 # session of its own with sign-off's parasitics
@@ -113,7 +135,7 @@ sram-hold-bad: scripts/sram_hold.tcl
 
 # Worst setup path at the slow corner and worst hold path at the fast corner
 # of each outline in functional mode, from the sign-off reports
-WORST_PATH_REPORTS = $(foreach name,spc spc_short,\
+WORST_PATH_REPORTS = $(foreach name,$(foreach layout,$(RELEASE_LAYOUTS),$(SIGNOFF_NAME_$(layout))),\
   $(SIGNOFF_OUT)/$(name)/timing/func/ss_100C_1v60/setup.rpt \
   $(SIGNOFF_OUT)/$(name)/timing/func/ff_n40C_1v95/hold.rpt)
 
@@ -127,7 +149,7 @@ paths-bad: scripts/worst_paths.py
 # The floorplan targets on the final layout of one outline
 check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl scripts/scan_trace.tcl
 	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
-	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(OUTLINE) PLACED_DEF=$< CHECK_STAGE=final \
+	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(call outline_of,$(OUTLINE)) PLACED_DEF=$< CHECK_STAGE=final \
 	  CHECK_REPORT=$(RUN_DIR)/reports/final_check.txt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/final_check.log 2>&1 \
 	  || { cat $(RUN_DIR)/reports/final_check.txt; exit 1; }
@@ -142,8 +164,6 @@ check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl scripts/scan_trace
 # final database, and for the shorter outline its final pins against the
 # base outline's. The layouts are not prerequisites, so that these targets
 # measure finished layouts and never start the flow. A missing file fails.
-SIGNOFF_NAME_base      = spc
-SIGNOFF_NAME_short     = spc_short
 PARASITICS_DIR        ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(OUTLINE))/parasitics
 CORNER_LIBRARY_slow    = ss_100C_1v60
 CORNER_LIBRARY_typical = tt_025C_1v80
@@ -165,7 +185,7 @@ integration-figures: $(INTEGRATION_SCRIPTS)
 	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
 	rm -f $(RUN_DIR)/reports/clock_insertion*.txt $(RUN_DIR)/reports/layout_summary.txt
 	$(foreach corner,$(INTEGRATION_CORNERS),$(call clock_corner,$(corner)))
-	$(TCLSH) scripts/clock_table.tcl $(OUTLINE) \
+	$(TCLSH) scripts/clock_table.tcl $(call outline_of,$(OUTLINE)) \
 	  $(foreach corner,$(INTEGRATION_CORNERS),$(RUN_DIR)/reports/clock_insertion_$(corner).txt) \
 	  > $(RUN_DIR)/reports/clock_insertion.txt || { rm -f $(RUN_DIR)/reports/clock_insertion.txt; exit 1; }
 	cat $(RUN_DIR)/reports/clock_insertion.txt
@@ -173,8 +193,8 @@ integration-figures: $(INTEGRATION_SCRIPTS)
 	  $(PNR_RUN) scripts/layout_summary.tcl > $(RUN_DIR)/logs/layout_summary.log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/logs/layout_summary.log; exit 1; }
 	cat $(RUN_DIR)/reports/layout_summary.txt
-	if [ "$(OUTLINE)" = short ]; then \
-	  $(TCLSH) scripts/compare_pins.tcl $(DESIGN_DIR)/base/final.def $(DESIGN_DIR)/short/final.def \
+	if [ "$(call outline_of,$(OUTLINE))" = short ]; then \
+	  $(TCLSH) scripts/compare_pins.tcl $(DESIGN_DIR)/$(call base_layout,$(OUTLINE))/final.def $(RUN_DIR)/final.def \
 	    > $(RUN_DIR)/reports/pin_comparison_final.txt \
 	    || { cat $(RUN_DIR)/reports/pin_comparison_final.txt; exit 1; }; \
 	  cat $(RUN_DIR)/reports/pin_comparison_final.txt; \
@@ -185,17 +205,22 @@ integration-figures: $(INTEGRATION_SCRIPTS)
 # summary on a final DEF with one scan output cut off its chain.
 integration-figures-bad: $(INTEGRATION_SCRIPTS)
 	PNR_RUN='$(PNR_RUN)' TCLSH=$(TCLSH) BUILD=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  LAYOUT_NAME=$(OUTLINE) OTHER_SIGNOFF=$(SIGNOFF_NAME_$(call short_layout,$(OUTLINE))) \
 	  bash tests/integration_figures_bad.sh
 
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# The small picture in the README, from the final DEF of the base outline
-picture: $(DESIGN_DIR)/base/final.def scripts/layout_picture.tcl
+# The small picture in the README, from the final DEF of the base outline's
+# ECO layout, with the ECO's nets and spare cells highlighted
+PICTURE_DIR = $(DESIGN_DIR)/base_eco
+
+picture: $(PICTURE_DIR)/final.def scripts/layout_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< VIEWS_DIR=$(VIEWS_DIR) RESOLUTION=3.0 \
+	  MARK_NETS=$(PICTURE_DIR)/eco_nets.txt MARK_CELLS=$(PICTURE_DIR)/eco_cells.txt \
 	  PNG_OUT=doc/images/spc_base.png openroad -no_init -exit scripts/layout_picture.tcl \
-	  > $(DESIGN_DIR)/base/logs/picture.log 2>&1 || { tail -5 $(DESIGN_DIR)/base/logs/picture.log; exit 1; }
+	  > $(PICTURE_DIR)/logs/picture.log 2>&1 || { tail -5 $(PICTURE_DIR)/logs/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Rebuilds by content

@@ -5,7 +5,8 @@
 DESIGN      ?= spc
 BUILD       ?= build
 OUTLINE     ?= base
-NETLIST     ?= $(BUILD)/$(DESIGN)/synth/$(DESIGN).v
+# The layouts' base layers hold the netlist of release 1.0 (flow/revision.mk)
+NETLIST     ?= $(BUILD)/$(DESIGN)/synth_base/$(DESIGN).v
 SDC         ?= constraints/$(DESIGN)_func.sdc
 VIEWS_DIR   ?= $(BUILD)/$(DESIGN)/views
 

@@ -13,7 +13,7 @@ HANDOFF_FILES    = spc.gds spc.lef spc.v \
 HANDOFF_SPEF     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spc_$(corner).spef)
 HANDOFF_SDC      = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/spc_$(mode).sdc)
 CORNER_SCRIPTS  := flow/corner.tcl flow/read_constraints.tcl
-SIGNOFF_NAME     = $(if $(filter short,$(OUTLINE)),$(DESIGN)_short,$(DESIGN))
+SIGNOFF_NAME     = $(SIGNOFF_NAME_$(OUTLINE))
 SIGNOFF_REPORT   = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
 COMMIT           = $(shell git describe --always --dirty --abbrev=7)
 
@@ -57,7 +57,7 @@ $(HANDOFF_WORK)/arrivals_%.txt: $(call content,$(HANDOFF_SPEF) $(MODE_SDC) $(COR
 $(HANDOFF_DIR)/spc_%.sdc: $(call content,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_%_$(corner).txt) \
     $(MODE_SDC) $(RUN_DIR)/6_final.odb scripts/standalone_sdc.tcl)
 	$(call handoff_session,scripts/standalone_sdc.tcl,\
-	  MODE=$* MODE_SDC=$(call mode_sdc,$*) OUTLINE=$(OUTLINE) COMMIT=$(COMMIT) SDC_OUT=$@ \
+	  MODE=$* MODE_SDC=$(call mode_sdc,$*) OUTLINE=$(call outline_of,$(OUTLINE)) COMMIT=$(COMMIT) SDC_OUT=$@ \
 	  SLOW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$*_slow.txt \
 	  TYPICAL_ARRIVALS=$(HANDOFF_WORK)/arrivals_$*_typical.txt \
 	  FAST_ARRIVALS=$(HANDOFF_WORK)/arrivals_$*_fast.txt,handoff_sdc_$*)
@@ -99,7 +99,7 @@ $(HANDOFF_DIR)/signoff_summary.json: $(call content,$(SIGNOFF_REPORT) scripts/si
 	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_REPORT) $@
 
 $(SIGNOFF_OUT)/%/report.json:
-	@echo "no sign-off report at $@: sign off the layout first (make signoff-base or signoff-short)"
+	@echo "no sign-off report at $@: sign off the layout first (make signoff-LAYOUT)"
 	@exit 1
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
@@ -126,22 +126,35 @@ $(HANDOFF_WORK)/slack_standalone_%.txt: $(call content,$(HANDOFF_SPEF) $(HANDOFF
 
 SLACK_FILES = $(foreach stem,$(SLACK_STEMS),$(HANDOFF_WORK)/slack_project_$(stem).txt \
                                              $(HANDOFF_WORK)/slack_standalone_$(stem).txt)
+TWIN_LEFS   = $(BUILD)/handoff/$(call base_layout,$(OUTLINE))/spc.lef \
+              $(BUILD)/handoff/$(call short_layout,$(OUTLINE))/spc.lef
 BAD_INPUTS  = $(HANDOFF_WORK)/slack_project_func_slow.txt $(HANDOFF_SDC) $(HANDOFF_DIR)/spc.v \
-              $(BUILD)/handoff/base/spc.lef $(BUILD)/handoff/short/spc.lef $(SIGNOFF_REPORT)
+              $(HANDOFF_WORK)/signed_off.v $(TWIN_LEFS) $(SIGNOFF_REPORT)
 
 # Each check must fail on a bad input: a stand-alone file with one port
 # delay changed, an abstract with one pin moved, a netlist with an unknown
-# cell and a sign-off report of another layout
+# cell, a sign-off report of another layout and a netlist with one output
+# moved to another net
 define handoff_bad_inputs
 	PNR_RUN='$(PNR_RUN)' BUILD=$(BUILD) OUTLINE=$(OUTLINE) bash tests/standalone_sdc_changed.sh
-	BUILD=$(BUILD) bash tests/compare_pins_lef_moved.sh
+	BUILD=$(BUILD) BASE_LAYOUT=$(call base_layout,$(OUTLINE)) SHORT_LAYOUT=$(call short_layout,$(OUTLINE)) \
+	  bash tests/compare_pins_lef_moved.sh
 	PNR_RUN='$(PNR_RUN)' VIEW_WARNINGS=$(VIEW_WARNINGS) BUILD=$(BUILD) OUTLINE=$(OUTLINE) \
 	  bash tests/check_views_bad.sh
 	PYTHON=$(PYTHON) REPORT=$(SIGNOFF_REPORT) WORK=$(HANDOFF_WORK) bash tests/signoff_summary_stale.sh
+	sed '0,/\.Y(\([^)]*\))/s//.Y(\1_moved)/' $(HANDOFF_DIR)/spc.v > $(HANDOFF_WORK)/moved_pin.v
+	! cmp -s $(HANDOFF_DIR)/spc.v $(HANDOFF_WORK)/moved_pin.v
+	! cmp -s $(HANDOFF_WORK)/signed_off.v $(HANDOFF_WORK)/moved_pin.v
+	@echo "netlist comparison fails on a netlist with one output moved, as it must"
 endef
 
-# The stand-alone constraints, the abstracts' pins and the loading of every
-# view, then each of these checks on its bad input
+# The netlist of the signed-off DEF, written as the hand-off netlist is
+$(HANDOFF_WORK)/signed_off.v: $(call content,$(RUN_DIR)/final.def flow/handoff_netlist.tcl flow/handoff_cells.tcl)
+	$(call handoff_session,flow/handoff_netlist.tcl,DEF_IN=$(RUN_DIR)/final.def NETLIST_OUT=$@,handoff_netlist)
+
+# The stand-alone constraints, the abstracts' pins, the netlist against the
+# signed-off DEF and the loading of every view, then each of these checks on
+# its bad input
 handoff-check: $(SLACK_FILES) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(BAD_INPUTS) \
     $(RUN_DIR)/final.def scripts/compare_sdc_slack.tcl scripts/compare_pins.tcl \
     scripts/check_views.sh scripts/check_views.tcl $(VIEW_WARNINGS)
@@ -155,9 +168,14 @@ handoff-check: $(SLACK_FILES) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(BA
 	done
 	$(TCLSH) scripts/compare_pins.tcl -same $(RUN_DIR)/final.def $(HANDOFF_DIR)/spc.lef \
 	  > $(HANDOFF_REPORTS)/handoff_pins.txt || { cat $(HANDOFF_REPORTS)/handoff_pins.txt; exit 1; }
-	$(TCLSH) scripts/compare_pins.tcl $(BUILD)/handoff/base/spc.lef $(BUILD)/handoff/short/spc.lef \
+	$(TCLSH) scripts/compare_pins.tcl $(TWIN_LEFS) \
 	  > $(HANDOFF_REPORTS)/handoff_abstract_pins.txt \
 	  || { cat $(HANDOFF_REPORTS)/handoff_abstract_pins.txt; exit 1; }
+	cmp $(HANDOFF_WORK)/signed_off.v $(HANDOFF_DIR)/spc.v > $(HANDOFF_REPORTS)/handoff_netlist.txt \
+	  && echo "hand-off netlist equals the netlist of the signed-off $(RUN_DIR)/final.def" \
+	    >> $(HANDOFF_REPORTS)/handoff_netlist.txt \
+	  || { echo "hand-off netlist differs from the netlist of the signed-off $(RUN_DIR)/final.def" \
+	    >> $(HANDOFF_REPORTS)/handoff_netlist.txt; cat $(HANDOFF_REPORTS)/handoff_netlist.txt; exit 1; }
 	PNR_RUN='$(PNR_RUN)' VIEW_WARNINGS=$(VIEW_WARNINGS) \
 	  bash scripts/check_views.sh $(HANDOFF_DIR) $(HANDOFF_DIR)/view_check.log \
 	  > $(HANDOFF_REPORTS)/handoff_views.txt || { cat $(HANDOFF_REPORTS)/handoff_views.txt; exit 1; }
@@ -167,6 +185,7 @@ handoff-check: $(SLACK_FILES) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(BA
 	@for stem in $(SLACK_STEMS); do sed -n '1p;5,8p;$$p' $(HANDOFF_REPORTS)/handoff_sdc_$$stem.txt; done
 	@sed -n '1p;$$p' $(HANDOFF_REPORTS)/handoff_pins.txt
 	@sed -n '1p;$$p' $(HANDOFF_REPORTS)/handoff_abstract_pins.txt
+	@cat $(HANDOFF_REPORTS)/handoff_netlist.txt
 	@cat $(HANDOFF_REPORTS)/handoff_views.txt
 
 handoff-check-bad: $(BAD_INPUTS)

@@ -6,10 +6,5 @@ read_db $::env(RUN_DIR)/6_final.odb
 
 write_abstract_lef $::env(LEF_OUT)
 
-# The netlist leaves out fill, decap and tap cells, which have no function
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {__(fill|decap|tapvpwrvgnd)_} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
+source [file join [file dirname [info script]] handoff_cells.tcl]
 write_verilog $::env(NETLIST_OUT)

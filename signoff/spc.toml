@@ -1,108 +1,14 @@
 # ============================================================================
-# spc.toml  Sign-off configuration, base outline
+# spc.toml  Sign-off configuration, base layers of the base outline
 # ============================================================================
+# The base layers hold the spare cells and the function of release 1.0, so
+# they are judged against the RTL and bench of that release.
 
-include = "signoff/spc.limits.toml"
+include = ["signoff/spc.limits.toml", "signoff/spc_block.toml", "signoff/spc_outline_base.toml"]
 name    = "spc"
-design  = "design.json"
+design  = "design_base.json"
 
-related_clocks = [["clk", "s_axi_aclk"]]
-
-# ----------------------------------------------------------------------------
-# Build results
-# ----------------------------------------------------------------------------
 [files]
-synth = "build/spc/synth/spc.v"
+synth = "build/spc/synth_base/spc.v"
 def   = "build/spc/base/final.def"
 gds   = "build/spc/base/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/spc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/spc_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/sram_model.v"]
-lef   = "build/spc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-# ----------------------------------------------------------------------------
-# Scan, added after synthesis
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flip-flops are swapped for scan flip-flops and stitched into chains in the layout"
-
-# ----------------------------------------------------------------------------
-# SRAM views and pin limits
-# ----------------------------------------------------------------------------
-[[timing.macro_pin]]
-name   = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns, the top of its characterized range, which no kit cell meets at the slow corner; its setup and hold tables are flat there, and the constraints hold these pins to the 0.5 ns that the model gives its other inputs of the same load"
-
-# ----------------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.stage_first", "u_core_reset.stage_second", "u_axi_sees_core_reset.stage_first", "u_axi_sees_core_reset.stage_second"]
-modes  = ["func"]
-reason = "the core reset is asserted asynchronously and released through two-flop synchronizers, one in each domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["s_axi_aresetn"]
-to     = ["u_axi_reset.stage_first", "u_axi_reset.stage_second", "u_core_sees_axi_reset.stage_first", "u_core_sees_axi_reset.stage_second"]
-modes  = ["func"]
-reason = "the AXI reset is asserted asynchronously and released through two-flop synchronizers, one in each domain"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the control port answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "every register access is a 32-bit word, so the byte offset of each address is not used"
-
-# ----------------------------------------------------------------------------
-# Supply sources
-# ----------------------------------------------------------------------------
-# The west and east ends of every met5 strap, on the strap's centre line
-[power]
-sources.vccd1 = [
-  ["met5", 1.6, 86.7], ["met5", 2172.82, 86.7],
-  ["met5", 1.6, 266.7], ["met5", 2172.82, 266.7],
-  ["met5", 1.6, 446.7], ["met5", 2172.82, 446.7],
-  ["met5", 1.6, 626.7], ["met5", 2172.82, 626.7],
-  ["met5", 1.6, 806.7], ["met5", 2172.82, 806.7],
-  ["met5", 1.6, 986.7], ["met5", 2172.82, 986.7],
-  ["met5", 1.6, 1166.7], ["met5", 2172.82, 1166.7],
-  ["met5", 1.6, 1346.7], ["met5", 2172.82, 1346.7],
-]
-sources.vssd1 = [
-  ["met5", 1.6, 93.5], ["met5", 2172.82, 93.5],
-  ["met5", 1.6, 273.5], ["met5", 2172.82, 273.5],
-  ["met5", 1.6, 453.5], ["met5", 2172.82, 453.5],
-  ["met5", 1.6, 633.5], ["met5", 2172.82, 633.5],
-  ["met5", 1.6, 813.5], ["met5", 2172.82, 813.5],
-  ["met5", 1.6, 993.5], ["met5", 2172.82, 993.5],
-  ["met5", 1.6, 1173.5], ["met5", 2172.82, 1173.5],
-  ["met5", 1.6, 1353.5], ["met5", 2172.82, 1353.5],
-]

@@ -10,10 +10,12 @@
 set -euo pipefail
 
 build=${BUILD:-build}
-base=$build/handoff/base/spc.lef
-short=$build/handoff/short/spc.lef
-short_def=$build/spc/short/final.def
-work=$build/spc/short/moved_abstract_pin
+base_layout=${BASE_LAYOUT:-base}
+short_layout=${SHORT_LAYOUT:-short}
+base=$build/handoff/$base_layout/spc.lef
+short=$build/handoff/$short_layout/spc.lef
+short_def=$build/spc/$short_layout/final.def
+work=$build/spc/$short_layout/moved_abstract_pin
 mkdir -p "$work"
 
 for file in "$base" "$short" "$short_def"; do

@@ -13,15 +13,17 @@ set -euo pipefail
 tclsh=${TCLSH:-tclsh}
 build=${BUILD:-build}
 signoff=${SIGNOFF_OUT:-build/signoff}
-base=$build/spc/base
+layout=${LAYOUT_NAME:-base}
+other_signoff=${OTHER_SIGNOFF:-spc_short}
+base=$build/spc/$layout
 work=$base/integration_bad
 rm -rf "$work"
 mkdir -p "$work"
 
 for input in "$base/6_final.odb" "$base/final.def" "$base/reports/clock_insertion_typical.txt" \
-             "$signoff/spc_short/parasitics/tt_025C_1v80.spef"; do
+             "$signoff/$other_signoff/parasitics/tt_025C_1v80.spef"; do
   if [[ ! -f $input ]]; then
-    echo "no $input: run make integration-figures OUTLINE=base after sign-off of both outlines" >&2
+    echo "no $input: run make integration-figures OUTLINE=$layout after sign-off of both outlines" >&2
     exit 1
   fi
 done
@@ -51,7 +53,7 @@ expect_failure missing_spef "cannot read" clock_run "$work/none.spef"
 
 # Parasitics of the other outline, whose nets share many names
 expect_failure other_outline "clock drivers without parasitics" \
-  clock_run "$signoff/spc_short/parasitics/tt_025C_1v80.spef"
+  clock_run "$signoff/$other_signoff/parasitics/tt_025C_1v80.spef"
 
 # A corner report with one row cut short
 for corner in slow typical fast; do

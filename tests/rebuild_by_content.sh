@@ -46,10 +46,12 @@ make_vars=(
   REBUILD_BY="$rebuild_by" THREADS=1 PDK_ROOT="$kit" FLOW_HOME="$kit/flow"
   SYNTH="$stub synth" PNR="$stub pnr" PNR_RUN="$stub pnr" KLAYOUT="$stub klayout"
   SIM="$stub sim" EQUIV="$stub equiv" SIGNOFF="$stub signoff"
+  NETLIST=build/spc/synth/spc.v
 )
 
 # Builds the base outline to its GDS and checks the stages that ran against
-# the list in 2.
+# the list in 2. The scratch copy has no history, so the layout is built from
+# the current synthesis netlist rather than the base layers' release RTL.
 build_and_expect() {
   local label=$1 expected ran
   expected=$(printf '%s\n' $2 | sort | xargs)
