@@ -160,11 +160,15 @@ Case  Failing case                       Severity  Fix                          
 ====  =================================  ========  ====================================  ==========================
 E1    RTL changed before the base        serious   Base layers built from the RTL of     Runs 023 (base layers
       layers are built, so they hold                release 1.0 taken from the           signed off before the RTL
-      1.1 already and the patch is                  repository's history, signed off     change) and 024 (patch of
-      empty                                         before the RTL changes               27 gates, nets rerouted)
-E2    The base-layer comparison sees     serious   Held wiring layers listed in          Sign-off ``frozen`` in
-      cells, places and fill, not the               ``[frozen]``: li1, via4 and met5     run 024
-      wiring below met1
+      1.1 already and the patch is                  repository's history, signed off     change) and 024 (28
+      empty                                         before the RTL changes               spares used, 51 nets
+                                                                                         rerouted)
+E2    The base-layer comparison sees     serious   Held wiring layers listed in          Sign-off ``frozen`` and
+      cells, places and fill, not the               ``[frozen]``: li1, via4 and met5;    ``make eco-mask-check``
+      wiring below met1                             a diode on every spare output, so    in run 024 (five
+                                                    every spare pin has its contact;     contacts excepted, li1
+                                                    the ECO route keeps each pin on      mask equal)
+                                                    its base-layer contact
 E3    The tie stage removes buffers      serious   Spare gates, tie cells and tie nets   Floorplan check of the
       with tied inputs and gives each               kept from repair and the tie stage;  final layouts (spare
       tied input its own tie cell                   one tie cell per cluster; spare      contents and ties),
@@ -191,20 +195,22 @@ V4    A spare flop used by an ECO is on  minor     Open: a state change must clo
 V5    A patch from the resynthesized     serious   The patch is a module of its own,     ``make patch``; the ECO
       netlist uses kinds the clusters               synthesized onto the spare kinds     stage stops on a kind with
       do not hold                                   alone                                no free spare
-V6    Few spares lie near the control    minor     Each patch gate takes the nearest     Patch report and sign-off
-      port, so patch wires are long                 free spare of its kind; timing,      ``slack`` and
-                                                    slew and load judged at every        ``electrical``, run 024
-                                                    corner
+V6    Few spares lie near the control    minor     Three clusters placed after global    Open: run 024 passes
+      port, so patch wires are long                 placement by the control port's      ``slack`` but fails
+                                                    register groups; the patch in two    ``electrical``, with
+                                                    parts, one beside each group         patch nets routed round
+                                                                                         PI2
 V7    One patch applied by net names     serious   Patch ports bind to register pins by  Sign-off ``equiv`` and
       to two layouts whose nets differ              RTL register names, which both       ``lvs`` of each ECO
                                                     outlines keep; the old D nets are    layout, run 024
                                                     found from the pins
-V8    Equivalence and bench pass on      serious   New bench checks seen to fail on the  Runs 023 and 024
-      nothing if the RTL or the ECO                 1.0 RTL; the base layers' netlist
-      does not change                               seen to fail equivalence with the
-                                                    1.1 RTL
+V8    Equivalence and bench pass on      serious   New bench checks seen to fail on the  Run 024 (10 of 12 runs
+      nothing if the RTL or the ECO                 1.0 RTL; the ECO's changes counted   fail on the 1.0 RTL;
+      does not change                               by the held-layer comparison         51 nets rerouted)
 V9    Antenna repair of rerouted nets    serious   The ECO route mends antennas by       Sign-off ``antenna`` and
-      adds diode cells                              bridges to upper layers only         ``frozen``, run 024
+      adds diode cells                              bridges to upper layers only, and    ``frozen``, run 024 (the
+                                                    each spare output has its diode      shorter outline's route
+                                                                                         keeps one violation)
 V10   CI checks the spares before they   minor     Clusters are placed in the placement  ``make check_floorplan``
       exist                                         stage before global placement, so    and
                                                     the placed DEF that CI checks holds  ``check_floorplan_spares``

@@ -292,6 +292,36 @@ Control Port
 The control port is AXI4-Lite with 12-bit addresses and no AWPROT or ARPROT.
 The register map is in the Samarium-SPC Interface, section 3 (Registers).
 
+From revision 1.1 the port answers SLVERR, with read data zero and no
+effect, to an access of an unmapped address (0x020 to 0x0FC and 0x180 to
+0x7FC) and to a write of a read-only register, and ID reads 0x53504302.
+Software that probes the map by reading unmapped words must expect SLVERR.
+Revision 1.1 is made in metal only on the base layers of run 023, in
+``build/spc/base_eco`` and ``build/spc/short_eco``, and ``make handoff
+OUTLINE=base_eco`` writes its views.
+
+Spare cells
+-----------
+
+Both outlines hold 21 clusters of spare cells for later metal-only changes
+(the Samarium-SPC Specification, section 11, Spare Cells): 18 in the
+corridor and three beside the control port's registers. Each cluster has
+two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``,
+``o21ai_2``, ``mux2_2``, ``buf_4`` and ``dfrtp_1``, a ``diode_2`` on each of
+those outputs and one tie cell. Their use in revision 1.1 is listed below
+(run 024).
+
+=========================  =============  =============
+Item                       Base           Shorter
+=========================  =============  =============
+Spares in the base layers  231            231
+Used by revision 1.1       28             not routed
+Free after revision 1.1    203            231
+=========================  =============  =============
+
+The spare flops are not on the scan chains and their clocks are tied low. A
+change that uses one must give it a clock from a leaf of its domain's tree.
+
 Power
 =====
 

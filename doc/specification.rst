@@ -718,8 +718,20 @@ via4, met5 (supply straps only)                      Held
 The base layers of revision 1.1 are built from the RTL of revision 1.0 with
 the spare cells, and signed off before the RTL changes, so that the patch
 holds the whole change. The patch is derived from the RTL change once and
-is the same for both outlines. In each outline its gates are mapped onto free
-spares of the same kind near the logic they join, and only the nets whose
-pins change are routed again. The layouts are compared with their base
-layers for the same cells in the same places, the same pins and outline, and
-the held layers.
+is the same for both outlines. It is written as two small modules, one for
+each group of the control port's registers that it joins: the low address
+bits and the two read-data bits beside the west channel, and the state, the
+write flag, the high address bits and the response under the north pins.
+Three wires then run between the groups. Each part is synthesized onto the
+spare kinds alone. In each outline its gates are mapped onto free spares of
+the same kind, chosen by the least wire to the registers and spares on
+their nets, and only the nets whose pins change are routed again, with
+every other wire held as fixed metal.
+
+Every pin of a touched net keeps the contact that it had in the base
+layers, whichever net it was on, since the router may land only there. The
+router places a few of them 45 to 90 nm from their old places, inside the
+same li1 pin. The li1 mask is then unchanged, which an XOR of the li1,
+licon1, poly and diffusion layers of the two GDS files shows, but the
+sign-off comparison of held layers counts each such contact as an li1
+change, and those nets are listed in its exceptions with that reason.

@@ -14,6 +14,21 @@ spc,setup_slack_ns,0.286423
 spc,synth_cells,25270
 spc,timed_endpoints,33192
 spc,wire_length_um,1.66197e+06
+spc_eco,bench_latency_cycles,267
+spc_eco,bench_line_cycles,257
+spc_eco,cell_area_um2,381984
+spc_eco,core_area_um2,3.00948e+06
+spc_eco,die_area_um2,3.05776e+06
+spc_eco,excepted_endpoints,24
+spc_eco,exceptions,5
+spc_eco,hold_slack_ns,0.093094
+spc_eco,max_delays_ns,6
+spc_eco,period_ns,12
+spc_eco,power_mw,130.142
+spc_eco,setup_slack_ns,0.286423
+spc_eco,synth_cells,25134
+spc_eco,timed_endpoints,33192
+spc_eco,wire_length_um,1.67597e+06
 spc_short,bench_latency_cycles,267
 spc_short,bench_line_cycles,257
 spc_short,cell_area_um2,392837
