@@ -97,19 +97,20 @@ signoff-base_eco signoff-short_eco: $(SYNTH_DIR)/spc.v
 signoff-%: $(DESIGN_DIR)/%/final.gds
 	$(SIGNOFF) run signoff/$(SIGNOFF_NAME_$*).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$*)
 
+# The final-layout checks of one layout
+define layout_checks
+	$(MAKE) check_final OUTLINE=$(1)
+	$(MAKE) scan-sim OUTLINE=$(1) SCAN_DB=$(DESIGN_DIR)/$(1)/6_final.odb \
+	  SCAN_CHAINS=$(DESIGN_DIR)/$(call outline_of,$(1))/reports/scan_chains.txt
+	$(MAKE) integration-figures OUTLINE=$(1)
+	$(MAKE) sram-hold OUTLINE=$(1)
+endef
+
 signoff-scripts: compare_pins xcheck base-layers-check base-layers-check-bad
-	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) check_final OUTLINE=$(layout)
-	)
-	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) scan-sim OUTLINE=$(layout) \
-	  SCAN_DB=$(DESIGN_DIR)/$(layout)/6_final.odb \
-	  SCAN_CHAINS=$(DESIGN_DIR)/$(call outline_of,$(layout))/reports/scan_chains.txt
-	)
-	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) integration-figures OUTLINE=$(layout)
-	)
+	$(call layout_checks,base_eco)
+	$(call layout_checks,short_eco)
 	$(MAKE) integration-figures-bad OUTLINE=base_eco
 	$(MAKE) paths
-	$(foreach layout,$(RELEASE_LAYOUTS),$(MAKE) sram-hold OUTLINE=$(layout)
-	)
 	$(MAKE) sram-hold-bad OUTLINE=base_eco
 
 # Hold slack at the SRAM input pins at the slow and fast corners, each in a
@@ -150,6 +151,7 @@ paths-bad: scripts/worst_paths.py
 check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl scripts/scan_trace.tcl
 	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
 	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(call outline_of,$(OUTLINE)) PLACED_DEF=$< CHECK_STAGE=final \
+	  SPARE_USE=$(if $(filter %_eco,$(OUTLINE)),any,none) \
 	  CHECK_REPORT=$(RUN_DIR)/reports/final_check.txt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/final_check.log 2>&1 \
 	  || { cat $(RUN_DIR)/reports/final_check.txt; exit 1; }

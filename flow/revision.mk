@@ -49,7 +49,7 @@ $(BASE_NETLIST): $(call content,tools/synth.tcl $(SYNTH_SDC) $(BASE_RELEASE_DIR)
 base_layer_sum = awk '$$2 == "$(1)" { print $$1 }' $(BASE_LAYER_SUMS)
 
 define base_layers_check
-	@expected=$$($(call base_layer_sum,$(1))); actual=$$(sha256sum < $(2) | cut -d' ' -f1); \
+	expected=$$($(call base_layer_sum,$(1))); actual=$$(sha256sum < $(2) | cut -d' ' -f1); \
 	if [ -z "$$expected" ]; then echo "no checksum for the $(1) outline in $(BASE_LAYER_SUMS)" >&2; exit 1; fi; \
 	if [ "$$expected" != "$$actual" ]; then \
 	  echo "base layers of the $(1) outline differ from those signed off: $(2) is $$actual, not $$expected" >&2; exit 1; fi; \
@@ -57,8 +57,8 @@ define base_layers_check
 endef
 
 base-layers-check: $(foreach outline,$(ECO_OUTLINES),$(DESIGN_DIR)/$(outline)/final.def)
-	$(foreach outline,$(ECO_OUTLINES),$(call base_layers_check,$(outline),$(DESIGN_DIR)/$(outline)/final.def)
-	)
+	@$(call base_layers_check,base,$(DESIGN_DIR)/base/final.def)
+	@$(call base_layers_check,short,$(DESIGN_DIR)/short/final.def)
 
 # The check must fail on a base DEF with one cell moved by one site
 base-layers-check-bad: $(DESIGN_DIR)/base/final.def
@@ -98,7 +98,7 @@ endef
 
 $(DESIGN_DIR)/%_eco/eco_patched.odb: $(call content,$(DESIGN_DIR)/%/final.def $(PATCH_NETLISTS) $(BASE_LAYER_SUMS) \
     $(STAGE_INPUTS) flow/eco_patch.tcl flow/spare_plan.tcl)
-	$(call base_layers_check,$*,$(DESIGN_DIR)/$*/final.def)
+	@$(call base_layers_check,$*,$(DESIGN_DIR)/$*/final.def)
 	$(call run_eco_stage,flow/eco_patch.tcl,ECO_BASE_DB=$(DESIGN_DIR)/$*/6_final.odb PATCH_NETLIST='$(PATCH_NETLISTS)',eco_patch)
 
 $(DESIGN_DIR)/%_eco/eco_patched.def: $(DESIGN_DIR)/%_eco/eco_patched.odb ;

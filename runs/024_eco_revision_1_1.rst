@@ -95,6 +95,18 @@ The shorter outline's ECO route ended with one short between two patch nets
 beside cluster x3y2 and one antenna violation that bridges did not clear.
 Its base layers also fail sign-off (run 023).
 
+Project checks
+==============
+
+The project's checks of the final layout were run on the base outline's ECO
+layout. The floorplan check passes with the spares counted as used or free
+(203 of 231 free, utilization 41.79%), the scan shift simulation passes
+through all eight chains, the integration figures are written, and the
+worst SRAM hold slack is 0.466 ns at ss and 0.159 ns at ff. The base-layer
+checksum check and the held-mask XOR each failed once on their bad inputs
+(a base DEF with one cell moved by one site; the li1 layers of the two
+outlines).
+
 Not done
 ========
 
