@@ -107,9 +107,18 @@ checksum check and the held-mask XOR each failed once on their bad inputs
 (a base DEF with one cell moved by one site; the li1 layers of the two
 outlines).
 
+``make handoff OUTLINE=base_eco`` wrote the hand-off views of the base
+outline's ECO layout, and the netlist that it hands off is byte for byte the
+netlist written from the signed-off final DEF. The whole hand-off check was
+not run, since it compares the abstract with the shorter outline's, which
+has no ECO layout.
+
 Not done
 ========
 
 Repair of the long patch nets with spare buffers, the shorter outline's ECO,
-the hand-off views of the ECO layouts with the netlist check, the release
-run from a fresh clone and ``signoff run --release``.
+the full hand-off check of the ECO layouts, the release run from a fresh
+clone and ``signoff run --release``. A trial global route that kept 15% of
+the tracks on met2 to met4 free along the west channel for ECO wires
+overflowed by 972 track edges in the base outline and 1,331 in the shorter
+one, so the west channel has no tracks to spare at this outline.

@@ -78,8 +78,10 @@ Open:
   places; they are listed as exceptions of the held-layer comparison, whose
   li1 check counts them, and the XOR of the held masks (`make
   eco-mask-check`) finds li1, licon1, poly and diffusion unchanged.
-* Hand-off views of the ECO layouts, the release run from a fresh clone and
-  `signoff run --release` on the ECO configurations are not done.
+* The hand-off views of the base outline's ECO layout are built and its
+  netlist equals that of the signed-off DEF; the full hand-off check, the
+  release run from a fresh clone and `signoff run --release` on the ECO
+  configurations are not done.
 * One mutant survives in `spc_reorder` as before, and timing through the
   SRAMs rests on their typical-only views.
 
