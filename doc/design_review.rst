@@ -28,39 +28,40 @@ The findings of the first review are listed below.
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
 R1    Pair 7 (pixel 15) and pair 15      serious   Pair m is read at 234 + m, one cycle  SRAM wrapper assertion in
-      (pixel 31) are written and read               after its last write. Latency 267 at  every run; ``ramp``
-      in one bank at one address in the             N = 20                                (pixels carry their index,
-      same cycle when read at 233 + m                                                     back-to-back lines)
-R2    A pixel of magnitude above 32767   serious   The gain correction halves the        ``fullscale``,
-      clips in the rotator (30000,                  result, a fixed factor of the output  ``workload``
-      30000 at 1/8 turn)                            scale
-R3    A dim first pass and a bright      serious   The stored line is always shifted at  ``fullscale``,
-      second pass saturate, and H was               the second line; later shifts follow  ``workload``
-      never cleared                                 H, cleared for every line of its bin
+      (pixel 31) are written and read              after its last write. Latency 267 at  t  every run; ``ramp``
+      in one bank at one address in the            N = 20                                (pixels carry their index,
+      same cycle when read at 233 + m                                                    back-to-back lines)
+R2    A pixel of magnitude above 32767   serious   The gain correction halves the        ``fullscale``, t
+      clips in the rotator (30000,                 result, a fixed factor of the output  ``workload``
+      30000 at 1/8 turn)                           scale
+R3    A dim first pass and a bright      serious   The stored line is always shifted at  ``fullscale``, w
+      second pass saturate, and H was              the second line; later shifts follow  ``workload`` n
+      never cleared                                H, cleared for every line of its bin
 R4    The first group after a core       serious   The first header after a core reset   ``core_reset``
-      reset was discarded                           starts a group at pass 0
-R5    An early header makes two read     serious   A broken line stops its schedule and  ``errors``
-      schedules share the read ports                writes nothing, the next line keeps
-      and rotators                                  its own schedule, the bin is flagged
-                                                    incomplete
-R6    A control-port reset zeroes the    serious   Line record captured at the header,   ``axi_reset``,
-      motion terms of a line in flight              enable sampled at the group's first   ``enable``
-                                                    header, lines of such a group flagged
+      reset was discarded                          starts a group at pass 0
+R5    An early header makes two read     serious   A broken line stops its schedule and  ``errors`` d
+      schedules share the read ports               writes nothing, the next line keeps
+      and rotators                                 its own schedule, the bin is flagged
+                                                   incomplete
+R6    A control-port reset zeroes the    serious   Line record captured at the header,   ``axi_reset``, ``enable``
+      motion terms of a line in flight             enable sampled at the group's first   ed
+                                                   header, lines of such a group
+                                                   flagged
 R7    A reset of one domain makes the    serious   Request and acknowledge codes with 0  ``table_reset``,
-      other see a phantom table request             as idle, cleared by either reset;     ``core_reset``
-      or count                                      reset states cross through two-flop
-                                                    synchronizers
+      other see a phantom table request            as idle, cleared by either reset;     ``core_reset``
+      or count                                     reset states cross through two-flop
+                                                   synchronizers
 R8    SRAM read pins cannot drive the    serious   West column gaps shared by what       Global route of the
-      channels (27.6 fF limit)                      faces them; 2 um halos and a row of   shorter outline (overflow,
-                                                    read buffers on every read face       dout capacitance); sign-off
-                                                    (see S7)                              ``electrical``
+      channels (27.6 fF limit)                     faces them; 2 um halos and a row of   shorter outline (overflow,
+                                                   read buffers on every read face (see  dout capacitance);
+                                                   S7)                                   sign-off ``electrical``
 R9    The datapath packs the corridor's  serious   Corridor folded at the centre-east    Floorplan check, density
-      west half to 87%                              channel                               per region at most 65%
+      west half to 87%                             channel                               per region at most 65%
 R10   The register file does not fit     serious   Register file in the corridor, only   Floorplan check and global
-      its slot in the west-centre                   the port registers under the pins     route overflow map
+      its slot in the west-centre                  the port registers under the pins     route overflow map
       channel
 R11   Drop from end-fed met5 straps      minor     Chip straps taken as pairs 3.2 um at  Sign-off ``ir`` with feed
-      could not be computed                         180 um pitch                          points at both ends
+      could not be computed                        180 um pitch                          points at both ends
 ====  =================================  ========  ====================================  ==========================
 
 Second Reading
@@ -72,22 +73,22 @@ The cases below held for the plan as written.
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
 S1    A short line lets the next line    serious   The header after a broken line        ``errors`` (complete line
-      take the buffer half and record               reuses its half and record entry;     A, broken line B, line C
-      entry of a complete line that is              both advance only after a complete    at 267)
-      still being read                              line
+      take the buffer half and record              reuses its half and record entry;     A, broken line B, line C
+      entry of a complete line that is             both advance only after a complete    at 267)
+      still being read                             line
 S2    A broken pass 0 leaves the         serious   Store and forced-shift rules count    ``errors`` (broken pass 0)
-      previous group's image to be                  the complete lines of the bin, not
-      added                                         its passes
+      previous group's image to be                 the complete lines of the bin, not
+      added                                        its passes
 S3    A broken line raises E without     serious   E and H change only when a complete   ``errors`` (broken pass 3
-      shifting the stored pixels                    line begins to merge                  after H set)
+      shifting the stored pixels                   line begins to merge                  after H set)
 S4    A core reset during a table        serious   Pending access kept in the control-   ``table_reset``
-      access gives a false OKAY or no               port domain, completed with SLVERR
-      response                                      on a core reset
-S5    A 10% derate on the typical-only   serious   SRAM delays and checks derated by     Sign-off ``slack`` with the
-      SRAM view does not cover the                  the standard cells' slow-to-typical   derates of the constraints
-      slow corner                                   and fast-to-typical ratios
+      access gives a false OKAY or no              port domain, completed with SLVERR
+      response                                     on a core reset
+S5    A 10% derate on the typical-only   serious   SRAM delays and checks derated by     Sign-off ``slack`` with
+      SRAM view does not cover the slow            the standard cells' slow-to-typical   the derates of the
+      corner                                       and fast-to-typical ratios            constraints
 S6    Scan capture between the two       serious   ``scan_en`` left free in the          Sign-off ``slack`` in mode
-      domains is never checked for hold             ``shift`` constraints                 ``shift``
+      domains is never checked for hold            ``shift`` constraints                 ``shift``
 ====  =================================  ========  ====================================  ==========================
 
 Later Change
@@ -101,11 +102,11 @@ floorplan was checked the same way.
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
 S7    At about 25,300 cells the core is  serious   Gaps re-split by what faces them,     Global route of both
-      1,371 um high, so the west column             rows in the gaps cut but one read-    outlines (0 overflow),
-      leaves 67 um for four gaps in the             buffer row per read face, RB1         floorplan check (dout load,
-      shorter outline: 903 overflows,               mirrored so its read data use the     buffer distance, density);
-      RT read pins loaded to 60.75 fF               upper channel, north pins kept over   runs 002 and 003
-                                                    the west channel
+      1,371 um high, so the west column            rows in the gaps cut but one read-    outlines (0 overflow),
+      leaves 67 um for four gaps in the            buffer row per read face, RB1         floorplan check (dout
+      shorter outline: 903 overflows,              mirrored so its read data use the     load, buffer distance,
+      RT read pins loaded to 60.75 fF              upper channel, north pins kept over   density); runs 002 and 003
+                                                   the west channel
 ====  =================================  ========  ====================================  ==========================
 
 Review of the Implementation
@@ -118,32 +119,33 @@ shown by the run or test in the last column.
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
 F1    SRAM hold checks derated by 1.10   serious   Hold checks keep the typical value    Sign-off ``slack`` and
-      at every corner, which makes its              (-0.056 ns) at every corner; the      ``sdc`` at ss and ff,
-      negative hold values easier                   fast cells' ratio, which the sign-off run 021
-                                                    command refuses as a relief, is
-                                                    covered by the slack at ff
+      at every corner, which makes its             (-0.056 ns) at every corner; the      ``sdc`` at ss and ff, ff
+      negative hold values easier                  fast cells' ratio, which the          run 021
+                                                   sign-off command refuses as a
+                                                   relief, is covered by the slack at
+                                                   ff
 F2    Run records give figures but no    minor     Worst setup path at ss and worst      ``make paths``; runs 020
-      paths                                         hold path at ff in each deciding      and 021
-                                                    run, with the stage that dominates
-F3    Stages rebuilt by file dates, so   serious   Each stage depends on content         ``make rebuild-check`` and
-      a new checkout redoes them all                stamps of its inputs                  ``rebuild-check-bad``
+      paths                                        hold path at ff in each deciding      and 021
+                                                   run, with the stage that dominates
+F3    Stages rebuilt by file dates, so   serious   Each stage depends on content stamps  ``make rebuild-check`` and
+      a new checkout redoes them all               of its inputs                         ``rebuild-check-bad``
       and an edit with an old date is
       missed
 F4    Tree, route and ECO stages repeat  minor     One sourced file of modes, corners    ``duplicates`` on flow/
-      their corner and mode set-up                  and cell rules
+      their corner and mode set-up                 and cell rules
 F5    Hand-off constraints source the    serious   One stand-alone file per mode, port   ``make handoff-check``
-      sign-off helper by its install                delays resolved to numbers            (equal worst slack to
-      path and a file that is not                                                         1 ps at ss and ff)
+      sign-off helper by its install               delays resolved to numbers            (equal worst slack to 1 ps
+      path and a file that is not                                                        at ss and ff)
       handed off
 F6    Integration notes put the input    minor     Budgets stated at the pins;           Integration Notes,
-      budget at the registers and give              insertion delays per corner given     sections 3 and 4;
-      no insertion delays                           in the notes                          ``make integration-figures``
+      budget at the registers and give             insertion delays per corner given in  sections 3 and 4; ``make
+      no insertion delays                          the notes                             integration-figures``
 F7    The outline missed 42% by 1.8      serious   Outline sized from run 019's final    Floorplan check of the
-      points and lacks a die-area goal              cell area: 85.90 um of west column    final layouts, sign-off
-                                                    gaps in the shorter outline, base     ``goals``; runs 020, 021
-                                                    511 rows high, core 19.32 um
-                                                    narrower, soft blockages over the
-                                                    east column's strips
+      points and lacks a die-area goal             cell area: 85.90 um of west column    final layouts, sign-off
+                                                   gaps in the shorter outline, base     ``goals``; runs 020, 021
+                                                   511 rows high, core 19.32 um
+                                                   narrower, soft blockages over the
+                                                   east column's strips
 ====  =================================  ========  ====================================  ==========================
 
 Review of Revision 1.1
@@ -159,60 +161,57 @@ project, with only the requirements beside it (cases V1 to V10).
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
 E1    RTL changed before the base        serious   Base layers built from the RTL of     Runs 023 (base layers
-      layers are built, so they hold                release 1.0 taken from the           signed off before the RTL
-      1.1 already and the patch is                  repository's history, signed off     change) and 024 (28
-      empty                                         before the RTL changes               spares used, 51 nets
-                                                                                         rerouted)
+      layers are built, so they hold               release 1.0 taken from the            signed off before the RTL
+      1.1 already and the patch is                 repository's history, signed off      change) and 024 (28 spares
+      empty                                        before the RTL changes                used, 51 nets rerouted)
 E2    The base-layer comparison sees     serious   Held wiring layers listed in          Sign-off ``frozen`` and
-      cells, places and fill, not the               ``[frozen]``: li1, via4 and met5;    ``make eco-mask-check``
-      wiring below met1                             a diode on every spare output, so    in run 024 (five
-                                                    every spare pin has its contact;     contacts excepted, li1
-                                                    the ECO route keeps each pin on      mask equal)
-                                                    its base-layer contact
+      cells, places and fill, not the              ``[frozen]``: li1, via4 and met5; a   ``make eco-mask-check`` in
+      wiring below met1                            diode on every spare output, so       run 024 (five contacts
+                                                   every spare pin has its contact; the  excepted, li1 mask equal)
+                                                   ECO route keeps each pin on its
+                                                   base-layer contact
 E3    The tie stage removes buffers      serious   Spare gates, tie cells and tie nets   Floorplan check of the
-      with tied inputs and gives each               kept from repair and the tie stage;  final layouts (spare
-      tied input its own tie cell                   one tie cell per cluster; spare      contents and ties),
-                                                    flops without scan                   ``check_floorplan_spares``
-E4    Hand-off and final-layout checks   serious   ECO layouts in folders and sign-off   ``make signoff`` and
-      read the base layers and ship                 names of their own, which those      ``make handoff-check`` on
-      1.0's function                                targets read                         the ECO layouts, run 025
+      with tied inputs and gives each              kept from repair and the tie stage;   final layouts (spare
+      tied input its own tie cell                  one tie cell per cluster; spare       contents and ties),
+                                                   flops without scan                    ``check_floorplan_spares``
+E4    Hand-off and final-layout checks   serious   ECO layouts in folders and sign-off   Final-layout checks, hand-
+      read the base layers and ship                names of their own, which those       off views and netlist
+      1.0's function                               targets read                          check of base_eco, run 024
 V1    The spare cells change the flow    minor     Release 1.0 stays buildable from its  Runs 022 and 023
-      of the frozen netlist, so 1.1 is              commit; the base layers of 1.1 are
-      not metal-only against 1.0's                  a new set of masks, signed off
-      masks                                         before the change, and the ECO is
-                                                    metal-only against them
+      of the frozen netlist, so 1.1 is             commit; the base layers of 1.1 are a
+      not metal-only against 1.0's                 new set of masks, signed off before
+      masks                                        the change, and the ECO is
+                                                   metal-only against them
 V2    The ECO is compared with base      serious   The final DEF checksums of the        ``make base-layers-check``
-      layers rebuilt in the same run,               signed-off base layers are           and
-      so a drifting rebuild passes                  committed and checked before the     ``base-layers-check-bad``
-                                                    ECO starts
+      layers rebuilt in the same run,              signed-off base layers are committed  and
+      so a drifting rebuild passes                 and checked before the ECO starts     ``base-layers-check-bad``
 V3    The tie stage strips the spare     serious   Tie nets kept from repair, so the     Floorplan check of the
-      flops' inputs from their cluster's            stage leaves whole clusters on       final base layers, run 023
-      tie net                                       their tie cells
+      flops' inputs from their                     stage leaves whole clusters on their  final base layers, run 023
+      cluster's tie net                            tie cells
 V4    A spare flop used by an ECO is on  minor     Open: a state change must clock the   Patch report of run 024
-      no scan chain and needs a branch              spare flop from a leaf of its        (no flop used)
-      of the clock tree                             domain's tree and leaves it off the
-                                                    chains; revision 1.1 uses none
+      no scan chain and needs a branch             spare flop from a leaf of its         (no flop used)
+      of the clock tree                            domain's tree and leaves it off the
+                                                   chains; revision 1.1 uses none
 V5    A patch from the resynthesized     serious   The patch is a module of its own,     ``make patch``; the ECO
-      netlist uses kinds the clusters               synthesized onto the spare kinds     stage stops on a kind with
-      do not hold                                   alone                                no free spare
+      netlist uses kinds the clusters              synthesized onto the spare kinds      stage stops on a kind with
+      do not hold                                  alone                                 no free spare
 V6    Few spares lie near the control    minor     Three clusters placed after global    Open: run 024 passes
-      port, so patch wires are long                 placement by the control port's      ``slack`` but fails
-                                                    register groups; the patch in two    ``electrical``, with
-                                                    parts, one beside each group         patch nets routed round
-                                                                                         PI2
-V7    One patch applied by net names     serious   Patch ports bind to register pins by  Sign-off ``equiv`` and
-      to two layouts whose nets differ              RTL register names, which both       ``lvs`` of each ECO
-                                                    outlines keep; the old D nets are    layout, run 024
-                                                    found from the pins
+      port, so patch wires are long                placement by the control port's       ``slack`` but fails
+                                                   register groups; the patch in two     ``electrical``, with patch
+                                                   parts, one beside each group          nets routed round PI2
+V7    One patch applied by net names to  serious   Patch ports bind to register pins by  Sign-off ``equiv`` and
+      two layouts whose nets differ                RTL register names, which both        ``lvs`` of each ECO
+                                                   outlines keep; the old D nets are     layout, run 024
+                                                   found from the pins
 V8    Equivalence and bench pass on      serious   New bench checks seen to fail on the  Run 024 (10 of 12 runs
-      nothing if the RTL or the ECO                 1.0 RTL; the ECO's changes counted   fail on the 1.0 RTL;
-      does not change                               by the held-layer comparison         51 nets rerouted)
+      nothing if the RTL or the ECO                1.0 RTL; the ECO's changes counted    fail on the 1.0 RTL; 51
+      does not change                              by the held-layer comparison          nets rerouted)
 V9    Antenna repair of rerouted nets    serious   The ECO route mends antennas by       Sign-off ``antenna`` and
-      adds diode cells                              bridges to upper layers only, and    ``frozen``, run 024 (the
-                                                    each spare output has its diode      shorter outline's route
+      adds diode cells                             bridges to upper layers only, and     ``frozen``, run 024 (the
+                                                   each spare output has its diode       shorter outline's route
                                                                                          keeps one violation)
 V10   CI checks the spares before they   minor     Clusters are placed in the placement  ``make check_floorplan``
-      exist                                         stage before global placement, so    and
-                                                    the placed DEF that CI checks holds  ``check_floorplan_spares``
-                                                    them                                 in CI
+      exist                                        stage before global placement, so     and
+                                                   the placed DEF that CI checks holds   ``check_floorplan_spares``
+                                                   them                                  in CI
 ====  =================================  ========  ====================================  ==========================

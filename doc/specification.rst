@@ -22,22 +22,22 @@ contains seven ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 
 The units are listed below in data-flow order.
 
-=================  ================  ==========================================  ============
-Unit               Module            Function                                    Macros
-=================  ================  ==========================================  ============
-Reorder buffer     ``spc_reorder``   Input register, line sequence, bit-reversed  RB0, RB1
-                                     to natural order, read schedule
-Phase generator    ``spc_phase``     Line record, quadratic recursion per lane,   RT
-                                     motion terms, residual table
-Rotator lanes      ``spc_rotator``   CORDIC rotation and gain correction, two     none
-                                     instances
-Merge unit         ``spc_merge``     Block-floating-point accumulate, output      PI0 to PI3
-Register file      ``spc_regs``      AXI4-Lite slave, registers, table access     none
-Wrappers           ``spc_sram``,     Macros, clock gates, test clock mux, reset   all seven
-                   ``spc_clock_gate``, synchronizers
-                   ``spc_clock_mux``,
-                   ``spc_reset_sync``
-=================  ================  ==========================================  ============
+==================  ====================  ===============================================  ============
+Unit                Module                Function                                         Macros
+==================  ====================  ===============================================  ============
+Reorder buffer      ``spc_reorder``       Input register, line sequence, bit-reversed to   RB0, RB1
+                                          natural order, read schedule
+Phase generator     ``spc_phase``         Line record, quadratic recursion per lane,       RT
+                                          motion terms, residual table
+Rotator lanes       ``spc_rotator``       CORDIC rotation and gain correction, two         none
+                                          instances
+Merge unit          ``spc_merge``         Block-floating-point accumulate, output          PI0 to PI3
+Register file       ``spc_regs``          AXI4-Lite slave, registers, table access         none
+Wrappers            ``spc_sram``,         Macros, clock gates, test clock mux, reset       all seven
+                    ``spc_clock_gate``,   synchronizers
+                    ``spc_clock_mux``,
+                    ``spc_reset_sync``
+==================  ====================  ===============================================  ============
 
 Stream Formats
 ==============
@@ -219,8 +219,8 @@ Gain correction.
 The gain correction halves the result. A fixed factor of one half is part
 of the output scale, so a full-scale pixel at any angle (magnitude up to
 46,341) leaves the rotator below 2^14.5 and never clips. No saturation is
-applied. The datapath never overflows its 22 bits, since |X|, |Y| stay below
-K * 46,341 * 2^4.
+applied. The datapath never overflows its 22 bits, since the magnitudes of
+X and Y stay below K * 46,341 * 2^4.
 
 Merge and Block Floating Point
 ==============================
@@ -253,7 +253,7 @@ n        Stored line is shifted     New exponent            Written value
 =======  =========================  ======================  ==================
 
 H is cleared when the line begins to merge and set if any value written by
-that line has |I| or |Q| of 2^14 or more. E never exceeds 15.
+that line has a magnitude of I or Q of 2^14 or more. E never exceeds 15.
 
 The merge of one pixel (each of I and Q alike) is:
 

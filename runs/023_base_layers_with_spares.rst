@@ -45,7 +45,7 @@ Setup slack, func ss (ns)       +0.286             +0.472
 Setup slack, func tt / ff (ns)  +3.407 / +4.080    +2.875 / +3.700
 Setup slack, shift ss (ns)      +12.753            +10.907
 Hold slack, func ss / tt (ns)   +0.464 / +0.211    +0.469 / +0.221
-Hold slack, ff, both modes (ns) +0.093             +0.114
+Hold slack, ff (ns)             +0.093             +0.114
 Clock slew at tt (ps)           101                103
 Static drop, vccd1 / vssd1 (%)  2.26 / 2.31        3.54 / 3.60
 Power (mW)                      130.1              132.3
