@@ -87,8 +87,13 @@ over their load limit, the worst ``spare_p1_nor2_2_0/Y`` with 498 fF
 against 86 fF. The patch joins two groups of control-port registers, one
 beside the west channel and one under the north pins, and the held wires
 fill the west channel between them, so three patch nets and some register
-nets were routed round PI2, the longest 2.6 mm. The spares, of drive 2, cannot
-drive that. The stage has no repair step with the spare ``buf_4`` cells yet,
+nets were routed round PI2. The longest, 2.6 mm, joins a spare of the
+cluster in the north end of the west channel to one of the cluster in the
+north strip 150 um away: the corner of PI2 between them has no free track
+either. The spares, of drive 2, cannot drive that. The north part of the
+patch needs more gates than one cluster holds, so it is split between those
+two clusters; more control-port clusters, in the same k-means, would keep
+each part in one. The stage has no repair step with the spare ``buf_4`` cells yet,
 and the base layers keep no tracks free in the west channel.
 
 The shorter outline's ECO route ended with one short between two patch nets
