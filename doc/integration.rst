@@ -8,7 +8,7 @@ Block
 =====
 
 Samarium-SPC is delivered as a hard block, ``spc``, in two outlines built
-from one frozen netlist. The base outline is the default. The shorter outline
+from one netlist. The base outline is the default. The shorter outline
 gives up a full-width strip along the north edge for the autofocus block and
 is used only if that feature is approved for the tapeout. Both outlines have
 the same ports, and all but the north ones stand at the same positions in
