@@ -567,37 +567,56 @@ channel and the north strip, the shorter outline's global route overflowed
 at the mouths of the west channel, where the control port's wires enter,
 while the same trial with the clusters in the corridor alone routed with no
 overflow. Every corridor row point lies within 300 um (the sum of the x and
-y distances) of a cluster, and every other row point within 1,200 um.
+y distances) of a cluster, and every other row point within 1,250 um (the read-data row under RB0 runs to the core's west edge, 1,211 um from the nearest cluster).
 
-The control port's state, high address and response registers stand apart,
-in the north strip under the control port's pins. A change to the register
-file is the likeliest revision, and the west channel leaves few tracks for
-patch wires to the corridor: a trial ECO route of the revision 1.1 patch
-from those registers to the nearest clusters needed 26 nets across the edge
-of that area, which had 17 free tracks, and with clusters 60 um into the
-core still 14 nets across 9 free tracks. Three more clusters therefore
-stand among those registers, packed along the top rows from the point
-nearest the mean position of the control port's pins.
+The control port's transfer registers (state, access address, write flag
+and response) stand apart from the corridor, at the north end of the west
+channel, in the north strip and in the corridor beside the channel. A change
+to the register file is the likeliest revision, and the west channel leaves
+few tracks for patch wires to the corridor: a trial ECO route of the
+revision 1.1 patch from those registers to the nearest corridor clusters
+needed 26 nets across the edge of that area, which had 17 free tracks.
+Five control-port clusters therefore stand among the control port's
+registers. They are placed once global placement has placed the registers:
+k-means on the transfer registers' places (k = 3, started at registers evenly
+spread in x + y) gives three group centres, the median place of the 32
+read-data registers a fourth and the response register a fifth, and each
+cluster is packed from the row point nearest its centre, the first four
+outside the rows under the control port's pins. The read-data and response
+registers' inputs are driven by small gates of the read multiplexer and the
+response logic, and a patch gate on such a net must stand within about
+50 um of its driver to keep the slew limit at the slow corner; the nearest
+clusters stood 60 and 85 um away (run 025). Those rows, 80 um
+down from the core's north edge and 20 um either side of the pin row, carry
+the pins' wires into the core; with a cluster there, trial ECO routes of the
+patch left 20 to 60 violations among the nets that leave it (run 025). Each
+of the first four control-port clusters holds two of each kind: the revision
+1.1 patch needs about a dozen gates beside a group of registers, more than
+one cluster holds, and with one of each kind it was split over clusters up
+to 450 um apart, whose nets broke the slew limit (run 024). The response
+cluster holds one of each kind, since it stands where the pins' wires are.
 
-Each cluster holds the cells below, with a ``diode_2`` on the output of each
-spare, 46.00 um of row and 125.12 um2 with its tie cell. Every cell pin is
+Each corridor cluster holds the cells below, with a ``diode_2`` on the
+output of each spare; the first four control-port clusters hold twice the
+count of each kind and one tie cell. Every cell pin is
 li1 and each connection to it lands through an mcon, so the diodes give
 every spare output its contact and met1 in the base layers. An ECO then
 reuses the contacts of the base layers and leaves li1 unchanged, and the
 diode guards the net that a used spare drives against antennas.
 
-=========================  =====  ================================================
-Cell                       Count  Use
-=========================  =====  ================================================
-``inv_2``                  2      Inversion, polarity fixes
-``nand2_2``, ``nor2_2``    2 + 2  Any two-input function
-``a21oi_2``, ``o21ai_2``   1 + 1  And-or and or-and terms, mux decode
-``mux2_2``                 1      Selection, enables
-``buf_4``                  1      Long wires and slew repair
-``dfrtp_1``                1      State, with asynchronous reset
-``diode_2``                11     One on each spare output
-``conb_1``                 1      Tie cell of the cluster
-=========================  =====  ================================================
+=========================  ========  =====  ========================================
+Cell                       Corridor  Port   Use
+=========================  ========  =====  ========================================
+``inv_2``                  2         4      Inversion, polarity fixes
+``nand2_2``, ``nor2_2``    2 + 2     4 + 4  Any two-input function
+``a21oi_2``, ``o21ai_2``   1 + 1     2 + 2  And-or and or-and terms, mux decode
+``mux2_2``                 1         2      Selection, enables
+``buf_4``                  1         2      Wires up to 300 um, slew repair
+``buf_8``                  1         2      Longer wires
+``dfrtp_1``                1         2      State, with asynchronous reset
+``diode_2``                12        24     One on each spare output
+``conb_1``                 1         1      Tie cell of the cluster
+=========================  ========  =====  ========================================
 
 Every spare input, the flop's D, clock and reset included, is held low by
 its cluster's one tie cell, and every output drives only its diode, on a net
@@ -610,7 +629,7 @@ cannot be touched.
 
 Names let an ECO script find the spares by query. The cluster of tile column
 c and row r is ``spare_xCyR`` and the control port's clusters are
-``spare_p0`` to ``spare_p2``. A cluster's cells are ``CLUSTER_KIND_N`` (for
+``spare_p0`` to ``spare_p4`` (``spare_p4`` at the response register). A cluster's cells are ``CLUSTER_KIND_N`` (for
 example ``spare_x4y2_nand2_2_1``), its tie cell ``CLUSTER_tie`` and its tie
 net ``CLUSTER_low``. A spare is free while all its inputs are on its
 cluster's tie net and its output drives its diode alone.
@@ -640,7 +659,11 @@ between the macro columns and at a pitch near 50 um over the corridor, and
 met5 strap pairs (3.2 um wide, 3.6 um apart) at a 180 um pitch across the
 whole block, on the tracks of the chip's straps. Straps that cross an SRAM
 connect to its met4 supply pins by via4. The met5 straps are the block's
-supply pins. Static drop is analyzed with feed points only at the west and
+supply pins. The read-data rows beside the west column's SRAMs start at the
+core's west edge, so that their rails meet the west strip's stripe pair as
+well as the west channel's: fed from the channel alone, the row under RB0
+dropped 3.5% at its west end, 700 um from the channel, in the shorter outline
+of run 023. Static drop is analyzed with feed points only at the west and
 east ends of every strap, with 6 mW for each SRAM, against 3% per rail.
 
 Clock Structure
@@ -718,20 +741,53 @@ via4, met5 (supply straps only)                      Held
 The base layers of revision 1.1 are built from the RTL of revision 1.0 with
 the spare cells, and signed off before the RTL changes, so that the patch
 holds the whole change. The patch is derived from the RTL change once and
-is the same for both outlines. It is written as two small modules, one for
-each group of the control port's registers that it joins: the low address
-bits and the two read-data bits beside the west channel, and the state, the
-write flag, the high address bits and the response under the north pins.
-Three wires then run between the groups. Each part is synthesized onto the
-spare kinds alone. In each outline its gates are mapped onto free spares of
-the same kind, chosen by the least wire to the registers and spares on
-their nets, and only the nets whose pins change are routed again, with
-every other wire held as fixed metal.
+is the same for both outlines. It is written as five small modules, each
+built beside one group of the control port's registers: six inverters that
+read the low address bits once each, the page decode beside them in the
+corridor, the read-data fix beside the two low read-data registers, the high
+address decode at the north end of the west channel, and the state decode
+and the response in the north strip. The last two groups lie either side of
+the corner where the control port's wires enter the core, whose tracks are
+nearly full, so the parts are cut such that two wires alone cross it; the
+write flag reaches the west channel on a buffered copy that already runs
+through the corner. Each part is synthesized onto the spare kinds alone.
+
+In each outline the gates are mapped onto free spares by a script:
+
+* Each part's gates take spares of the clusters within 60 um of the median
+  place of the registers that the part joins, or within 120 um, 240 um and
+  so on where none is left. A gate on a register's D input, or on the net
+  that drives it now, has that register's place as its own centre.
+* A gate goes onto a spare of its own kind or onto one that computes the
+  same function with inputs joined: a ``nor2`` on an ``a21oi`` with A1 and
+  A2 together, a ``nand2`` on an ``o21ai`` likewise, an inverter on a
+  ``nand2`` or a ``nor2``. Such a stand-in counts 40 um of wire in the
+  choice.
+* The choice minimizes the patch nets' half perimeters and, for each pin on
+  a register's signal, the distance to the nearest pin or wire of that
+  register's net or of a copy of it behind buffers and pairs of inverters,
+  80 um more where the copy's driver has a drive of 2 or less. The pin is
+  then joined to that copy.
+* A load more than 60 um from its source is driven by a free ``buf_4``, or a
+  ``buf_8`` where the farthest load is more than 150 um away, within 60 um
+  of the source (90 um or 120 um where none is left), whose input joins the
+  source net. A ``nor2_2`` rises in 0.5 ns into some 25 fF at the slow
+  corner, and a ``buf_4`` drove 650 um of wire in 0.64 ns (run 025).
+* The slew of every touched net is then estimated on a global route at the
+  slow corner, and the patch loads of a net over 0.35 ns move to a repeater
+  beside its driver, where one is free.
+
+Only the nets whose pins change are routed again, with every other wire held
+as fixed metal. Each touched net is guided by its global route and by the
+box round its pins, 15 um wider, on met1 to met4, since the global router
+reads the held wires as blocked cells and sent nets 150 um long round a
+macro, 2.6 mm, where the detailed router finds free tracks (run 024).
 
 Every pin of a touched net keeps the contact that it had in the base
 layers, whichever net it was on, since the router may land only there. The
-router places a few of them 45 to 90 nm from their old places, inside the
-same li1 pin. The li1 mask is then unchanged, which an XOR of the li1,
-licon1, poly and diffusion layers of the two GDS files shows, but the
-sign-off comparison of held layers counts each such contact as an li1
-change, and those nets are listed in its exceptions with that reason.
+router places some of them 15 to 150 nm from their old places, or as the
+rotated form of the same via, inside the same li1 pin. The li1 mask is then
+unchanged, which an XOR of the li1, licon1, poly and diffusion layers of the
+two GDS files shows, but the sign-off comparison of held layers counts each
+such contact as an li1 change, and those nets are listed in its exceptions
+with that reason.

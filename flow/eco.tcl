@@ -151,19 +151,94 @@ proc upsize_limit_drivers {} {
   return $resized
 }
 
+# Timing is repaired only where some scene misses the margin: the repair
+# otherwise goes on sizing for slack in hand, and in one round resized 3,500
+# cells of a base outline that met timing on every estimate (+0.135 ns),
+# which took its utilization to 43.3% (run 025).
+proc timing_short_of {margin} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach side {max min} {
+      if {[scene_slack $scene $side] < $margin} { return 1 }
+    }
+  }
+  return 0
+}
+proc repair_timing_if_short {} {
+  if {[timing_short_of 0.02]} {
+    repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+  } else {
+    puts "timing meets the 0.02 ns margin in every scene: no timing repair"
+  }
+}
+
+# Sign-off holds the slew at clock pins to 150 ps at the typical corner,
+# which is about 0.24 ns at the slow corner for the tree's buffers. Without
+# the timing repair's sizing for slack in hand, a leaf buffer of drive 4 was
+# left on 83 fF of wire, 290 ps at the typical corner (run 025). The last
+# round gives the driver of each clock net whose pins rise slower than this
+# at the slow corner the next size that at least doubles its drive, up to
+# three times.
+set clock_slew_target 0.22
+proc clock_slew_drivers {} {
+  global clock_slew_target
+  set drivers {}
+  foreach net [get_nets -quiet clknet_*] {
+    set worst 0.0
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver ne "" && $worst > $clock_slew_target} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc upsize_clock_drivers {} {
+  set resized 0
+  for {set step 0} {$step < 3} {incr step} {
+    if {[upsize_clock_drivers_once] == 0} { break }
+    incr resized
+  }
+  return $resized
+}
+
+proc upsize_clock_drivers_once {} {
+  set drivers [clock_slew_drivers]
+  set resized 0
+  foreach name $drivers {
+    set cell [get_cells $name]
+    set master [stronger_master [get_property $cell ref_name]]
+    if {$master eq ""} { continue }
+    replace_cell $cell $master
+    incr resized
+  }
+  puts "clock drivers resized: $resized of [llength $drivers]"
+  return $resized
+}
+
 set resize_only [expr {[info exists ::env(ECO_RESIZE_ONLY)] && $::env(ECO_RESIZE_ONLY)}]
+if {$resize_only && !$repair_round && [llength [clock_slew_drivers]] > 0} {
+  set repair_round 1
+}
 if {$repair_round} {
   global_route -start_incremental
   if {$resize_only} {
     upsize_limit_drivers
-    repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+    upsize_clock_drivers
+    repair_timing_if_short
   } else {
-    repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+    repair_timing_if_short
     with_test_ports_free {
       repair_design -slew_margin 10 -cap_margin 15
     }
     estimate_parasitics -global_routing
-    repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02
+    repair_timing_if_short
   }
   detailed_placement
   global_route -end_incremental

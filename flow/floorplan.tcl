@@ -274,18 +274,28 @@ tapcell -distance 14 -tapcell_master $tap_master
 
 # The tap step removes row areas under about 14 um between a macro and the
 # core edge, so the read-data rows of the west column are made here, each
-# with a tap every 30 sites as in the other rows.
+# with a tap every 30 sites as in the other rows. A read row in a strip
+# whose rows the west strip has no part of starts at the core's west edge,
+# so that its rails cross the west strip's stripe pair as well as the west
+# channel's: fed from the channel alone, 700 um of rail under RB0 dropped
+# 3.5% at its west end in the shorter outline (run 023). In a gap between
+# the west column's macros the west strip keeps its own row there.
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_pitch [expr {30 * $site_step}]
 set read_taps 0
 foreach index [lsort -integer -unique $buffer_rows] {
   set y [expr {[$core yMin] + $index * $row_step}]
+  set read_lo [$core xMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] < $span_lo} { set read_lo $span_lo }
+  }
   set orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
-  set sites [expr {($span_hi - $span_lo) / $site_step}]
-  odb::dbRow_create $block READ_ROW_$index $site $span_lo $y $orient HORIZONTAL $sites $site_step
-  create_blockage -soft -region [list [expr {$span_lo / $dbu}] [expr {$y / $dbu}] \
+  set sites [expr {($span_hi - $read_lo) / $site_step}]
+  odb::dbRow_create $block READ_ROW_$index $site $read_lo $y $orient HORIZONTAL $sites $site_step
+  create_blockage -soft -region [list [expr {$read_lo / $dbu}] [expr {$y / $dbu}] \
     [expr {$span_hi / $dbu}] [expr {($y + $row_step) / $dbu}]]
-  for {set x [expr {$span_lo + $tap_pitch / 2}]} {$x < $span_hi} {incr x $tap_pitch} {
+  for {set x [expr {$read_lo + $tap_pitch / 2}]} {$x < $span_hi} {incr x $tap_pitch} {
     set inst [odb::dbInst_create $block $tap READ_ROW_TAP_${index}_$read_taps]
     $inst setOrient $orient
     $inst setLocation $x $y

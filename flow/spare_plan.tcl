@@ -15,6 +15,7 @@ set spare_kinds {
   o21ai_2  1
   mux2_2   1
   buf_4    1
+  buf_8    1
   dfrtp_1  1
 }
 set spare_prefix        spare
@@ -30,10 +31,22 @@ set spare_tiles(y) 5
 # this distance (|dx| + |dy|) of a cluster's tie cell, and every other row
 # point within the second.
 set spare_reach        300.0
-set spare_reach_narrow 1200.0
+set spare_reach_narrow 1250.0
 
-# Clusters beside the control port's registers
+# Clusters beside the control port's transfer registers and one more at the
+# read-data registers, each with this many of every kind: the revision 1.1
+# patch needs about a dozen gates beside each group of registers that it
+# joins, more than one cluster holds (run 024). A last cluster, of one of
+# each kind, stands at the response register.
 set spare_port_clusters 3
+set spare_port_multiple 2
+set spare_response_cluster 4
+
+# Control-port clusters start no nearer than this to the core's north edge
+# where the control port's pins are, since those pins' wires fill the rows
+# below them: with a cluster there, the trial ECO routes of run 025 left 20
+# to 60 violations among the patch nets that leave it
+set spare_port_pin_clearance 80.0
 
 # Cluster name from its tile or its place among the port clusters, and the
 # cluster that a cell name belongs to ("" for none)
@@ -52,11 +65,20 @@ proc spare_cluster_of {name} {
   return ""
 }
 
+# Count of each kind in a cluster
+proc spare_kind_count {cluster count} {
+  if {[regexp "^${::spare_prefix}_p(\\d+)\$" $cluster -> index] && $index != $::spare_response_cluster} {
+    return [expr {$count * $::spare_port_multiple}]
+  }
+  return $count
+}
+
 # Instances of one cluster, {name master} in placement order, each spare
 # followed by its output diode
 proc spare_cluster_cells {cluster} {
   set cells {}
   foreach {kind count} $::spare_kinds {
+    set count [spare_kind_count $cluster $count]
     for {set index 0} {$index < $count} {incr index} {
       lappend cells [list ${cluster}_${kind}_$index sky130_fd_sc_hd__$kind]
       lappend cells [list ${cluster}_${kind}_${index}_diode $::spare_output_master]
@@ -136,4 +158,26 @@ proc spare_start_allowed {row x keepouts row_need} {
     if {($x >= $left && $x <= $right) || ($x + $row_need >= $left && $x + $row_need <= $right)} { return 0 }
   }
   return 1
+}
+
+# Box {x_lo y_lo x_hi y_hi} under the north edge's pins, 20 um wider than
+# their row, that control-port clusters keep out of
+proc spare_pin_zone {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == [$die yMax]} { lappend xs [$box xMin] [$box xMax] }
+      }
+    }
+  }
+  if {[llength $xs] == 0} { error "no pins on the north edge" }
+  set margin [expr {round(20.0 * $dbu)}]
+  set core [$block getCoreArea]
+  list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+       [expr {[$core yMax] - round($::spare_port_pin_clearance * $dbu)}] \
+       [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [$die yMax]
 }

@@ -56,14 +56,18 @@ for {set round 0} {$round < 20} {incr round} {
   set centres $moved
 }
 
-# Each cluster from the row point nearest its group's centre
+# Each cluster from the row point nearest its group's centre, outside the
+# rows under the control port's pins (spare_pin_zone)
+set pin_zone [spare_pin_zone $block]
 proc nearest_row_point {x y} {
+  lassign $::pin_zone zone_x1 zone_y1 zone_x2 zone_y2
   set best ""
   set best_distance 1e30
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     set row_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set row_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    if {$row_x >= $zone_x1 && $row_x <= $zone_x2 && [$box yMax] > $zone_y1} { continue }
     set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -73,9 +77,46 @@ proc nearest_row_point {x y} {
   return $best
 }
 
+# One more cluster stands at the median place of the read-data registers,
+# whose inputs are driven by small gates of the read multiplexer: a patch
+# gate on such a net must stand within about 50 um of its driver to keep the
+# slew limit at the slow corner (run 025).
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regs\.s_axi_rdata\\?\[} [$inst getName]]} {
+    lappend read_registers [$inst getLocation]
+  }
+}
+if {[llength $read_registers] == 0} {
+  error "no read-data registers of the control port"
+}
+proc median_of {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+lappend centres [list [median_of [lmap point $read_registers {lindex $point 0}]] \
+                      [median_of [lmap point $read_registers {lindex $point 1}]]]
+
+# The response register's input is driven by a small gate of the response
+# logic, so a cluster of one of each kind stands beside it, under the pins
+# too where the register is: a gate of the patch 60 um from that driver took
+# its slew to 0.59 ns (run 025).
+set response_register ""
+foreach inst [$block getInsts] {
+  if {[string match {u_regs.response_error$*} [$inst getName]]} { set response_register $inst }
+}
+if {$response_register eq ""} {
+  error "no response register of the control port"
+}
+if {[llength $centres] != $spare_response_cluster} {
+  error "the response cluster must come after [llength $centres] others, not $spare_response_cluster"
+}
+lappend centres [$response_register getLocation]
+
 set port_clusters {}
 set index 0
 foreach centre $centres {
+  if {$index == $spare_response_cluster} { set pin_zone {0 0 0 0} }
   lappend port_clusters [list [spare_port_cluster_name $index] {*}[nearest_row_point {*}$centre]]
   incr index
 }

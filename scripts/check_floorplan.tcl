@@ -547,6 +547,7 @@ foreach inst [$block getInsts] {
 }
 foreach cluster [dict keys $cluster_points] {
   dict for {master count} $expected_kinds {
+    set count [spare_kind_count $cluster $count]
     set found [expr {[dict exists $cluster_kinds "$cluster $master"] ? [dict get $cluster_kinds "$cluster $master"] : 0}]
     if {$found != $count} {
       lappend spare_faults "$cluster has $found of $count $master"
