@@ -199,6 +199,42 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
 # stage still stops on any violation it leaves.
 global_route {*}$global_route_options -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
+# The global router reads the held wires as blocked cells, and sent nets
+# whose pins stand 150 um apart round a macro (2.6 mm in run 024) where the
+# detailed router finds free tracks between the held wires. Each touched
+# net's guides are therefore widened by the box round its pins, with a
+# margin, on every routing layer: the detailed router takes the shortest
+# way that it finds within them.
+set guide_margin [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
+set guide_layers {}
+foreach name {met1 met2 met3 met4} {
+  lappend guide_layers [[[ord::get_db] getTech] findLayer $name]
+}
+set die [$block getDieArea]
+dict for {name net} $touched {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 4} { continue }
+  set box [odb::Rect]
+  $box init [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $guide_margin)}] \
+            [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $guide_margin)}] \
+            [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $guide_margin)}] \
+            [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $guide_margin)}]
+  foreach layer $guide_layers {
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

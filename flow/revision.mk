@@ -9,7 +9,7 @@ BASE_RELEASE_DIR := $(BUILD)/release_1_0
 BASE_LAYER_SUMS  := eco/base_layers.sha256
 PATCH_SOURCE     := eco/spc_patch_1_1.sv
 PATCH_DIR         = $(DESIGN_DIR)/patch
-PATCH_PARTS      := middle north
+PATCH_PARTS      := address middle read channel north
 PATCH_NETLISTS    = $(foreach part,$(PATCH_PARTS),$(PATCH_DIR)/spc_patch_1_1_$(part).v)
 ECO_OUTLINES     := base short
 
