@@ -160,13 +160,13 @@ project, with only the requirements beside it (cases V1 to V10).
 ====  =================================  ========  ====================================  ==========================
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
-E1    RTL changed before the base        serious   Base layers built from the RTL of     Runs 023 (base layers
-      layers are built, so they hold               release 1.0 taken from the            signed off before the RTL
-      1.1 already and the patch is                 repository's history, signed off      change) and 024 (28 spares
-      empty                                        before the RTL changes                used, 51 nets rerouted)
+E1    RTL changed before the base        serious   Base layers built from the RTL of     Runs 025 (base layers
+      layers are built, so they hold               release 1.0 taken from the            signed off from the 1.0
+      1.1 already and the patch is                 repository's history, signed off      RTL) and 026 (45 spares
+      empty                                        before the RTL changes                used, 71 nets rerouted)
 E2    The base-layer comparison sees     serious   Held wiring layers listed in          Sign-off ``frozen`` and
       cells, places and fill, not the              ``[frozen]``: li1, via4 and met5; a   ``make eco-mask-check`` in
-      wiring below met1                            diode on every spare output, so       run 024 (five contacts
+      wiring below met1                            diode on every spare output, so       run 026 (13 nets' contacts
                                                    every spare pin has its contact; the  excepted, li1 mask equal)
                                                    ECO route keeps each pin on its
                                                    base-layer contact
@@ -195,10 +195,11 @@ V4    A spare flop used by an ECO is on  minor     Open: a state change must clo
 V5    A patch from the resynthesized     serious   The patch is a module of its own,     ``make patch``; the ECO
       netlist uses kinds the clusters              synthesized onto the spare kinds      stage stops on a kind with
       do not hold                                  alone                                 no free spare
-V6    Few spares lie near the control    minor     Three clusters placed after global    Open: run 024 passes
-      port, so patch wires are long                placement by the control port's       ``slack`` but fails
-                                                   register groups; the patch in two     ``electrical``, with patch
-                                                   parts, one beside each group          nets routed round PI2
+V6    Few spares lie near the control    minor     Five clusters placed after global     Run 026: the base
+      port, so patch wires are long                placement at the control port's       outline's ECO passes
+                                                   register groups, off the pin rows;    ``electrical`` and
+                                                   the patch in five parts, repeaters    ``slack`` (run 024 had 77
+                                                   and copies of weak drivers            pins over slew)
 V7    One patch applied by net names to  serious   Patch ports bind to register pins by  Sign-off ``equiv`` and
       two layouts whose nets differ                RTL register names, which both        ``lvs`` of each ECO
                                                    outlines keep; the old D nets are     layout, run 024

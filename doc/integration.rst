@@ -296,28 +296,39 @@ From revision 1.1 the port answers SLVERR, with read data zero and no
 effect, to an access of an unmapped address (0x020 to 0x0FC and 0x180 to
 0x7FC) and to a write of a read-only register, and ID reads 0x53504302.
 Software that probes the map by reading unmapped words must expect SLVERR.
-Revision 1.1 is made in metal only on the base layers of run 023, in
+Revision 1.1 is made in metal only on the base layers of run 025, in
 ``build/spc/base_eco`` and ``build/spc/short_eco``, and ``make handoff
 OUTLINE=base_eco`` writes its views.
 
 Spare cells
 -----------
 
-Both outlines hold 21 clusters of spare cells for later metal-only changes
+Both outlines hold 23 clusters of spare cells for later metal-only changes
 (the Samarium-SPC Specification, section 11, Spare Cells): 18 in the
-corridor and three beside the control port's registers. Each cluster has
-two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``,
-``o21ai_2``, ``mux2_2``, ``buf_4`` and ``dfrtp_1``, a ``diode_2`` on each of
-those outputs and one tie cell. Their use in revision 1.1 is listed below
-(run 024).
+corridor on a grid of tiles, and five beside the control port's registers,
+placed after global placement: three at the groups of its transfer
+registers, one at the read-data registers and one at the response register.
+A corridor cluster has two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one
+each of ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``buf_8`` and
+``dfrtp_1``, a ``diode_2`` on each of those outputs and one tie cell; the
+first four control-port clusters hold two of each kind, the response
+cluster one. A script finds them by name: cluster ``spare_xCyR`` (tile column
+and row) or ``spare_p0`` to ``spare_p4``, cells ``CLUSTER_KIND_N``, tie net
+``CLUSTER_low``. Their use by revision 1.1 is listed below (run 026).
 
-=========================  =============  =============
-Item                       Base           Shorter
-=========================  =============  =============
-Spares in the base layers  231            231
-Used by revision 1.1       28             not routed
-Free after revision 1.1    203            231
-=========================  =============  =============
+===========================  =============  =============
+Item                         Base           Shorter
+===========================  =============  =============
+Spares in the base layers    324            324
+Used by revision 1.1         45             see run 026
+Free after revision 1.1      279            see run 026
+===========================  =============  =============
+
+In the base outline the patch's 35 gates took 12 ``inv_2``, 10 ``nand2_2``,
+10 ``nor2_2`` and 4 ``o21ai_2`` (some as stand-ins of another kind), and 9
+``buf_4`` and ``buf_8`` drive its long wires; one ``o21ai_2`` copies a gate
+of the response logic whose output could not drive a further load. They
+stand in ``spare_p0`` to ``spare_p4`` and ``spare_x2y3``.
 
 The spare flops are not on the scan chains and their clocks are tied low. A
 change that uses one must give it a clock from a leaf of its domain's tree.

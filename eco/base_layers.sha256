@@ -1,2 +1,2 @@
-659886d942352f20ed98abff213fc805184dd45be71f193e82a67476773e95aa  base
-98cbacdf924b4b2af3980f08aac7708e1446ddd3a7104d32a1617727d099b52c  short
+d8118e7abbd37319d9ecf41b518f03759d0a3ad0ce55c92b66f0064d3718d4c8  base
+4cf09a902eec17a1768111cfb75403d00f9de0bd14d5560f6da9939d22bfb543  short

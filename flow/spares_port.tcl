@@ -57,8 +57,13 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # Each cluster from the row point nearest its group's centre, outside the
-# rows under the control port's pins (spare_pin_zone)
+# rows under the control port's pins (spare_pin_zone), and 10 um or more from
+# the row's east end: a cluster is packed eastward, and one started 5 um
+# from the end of the west channel's rows in the shorter outline stood one
+# cell a row in a column 70 um tall, whose patch nets the ECO route could not
+# lead out (run 026).
 set pin_zone [spare_pin_zone $block]
+set port_start_room [expr {round(10.0 * $dbu)}]
 proc nearest_row_point {x y} {
   lassign $::pin_zone zone_x1 zone_y1 zone_x2 zone_y2
   set best ""
@@ -66,7 +71,7 @@ proc nearest_row_point {x y} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     set row_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set row_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set row_x [expr {min(max($x, [$box xMin]), max([$box xMin], [$box xMax] - $::port_start_room))}]
     if {$row_x >= $zone_x1 && $row_x <= $zone_x2 && [$box yMax] > $zone_y1} { continue }
     set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
     if {$distance < $best_distance} {
