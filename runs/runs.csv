@@ -35,3 +35,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 023_base_layers_with_spares,2026-12-21,cb74416,base,final (full sign-off: PASS),+0.286,0.000,+0.093,0,0,381984
 023_base_layers_with_spares,2026-12-21,cb74416,short,final (full sign-off: FAIL on ir and electrical),+0.472,0.000,+0.114,0,0,392837
 024_eco_revision_1_1,2026-12-21,06ca01b,base_eco,final (full sign-off: FAIL on electrical),+0.286,0.000,+0.093,0,0,381984
+025_base_layers_revised,2026-12-21,e72fceb,base,final (full sign-off: PASS),+0.222,0.000,+0.115,0,0,381925
+026_eco_revision_1_1,2026-12-21,e72fceb,base_eco,final (full sign-off: PASS),+0.222,0.000,+0.115,0,0,381925

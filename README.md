@@ -18,29 +18,30 @@ later changes in metal alone.
 Revision 1.1 changes the control port's responses (SLVERR for unmapped
 addresses and read-only writes, ID 0x53504302) and is made as a metal-only
 ECO on base layers that hold spare cells. The table gives the targets
-against the runs of that revision: run 023 built and signed off the base
-layers of both outlines from the RTL of release 1.0, and run 024 made the ECO
+against the runs of that revision: run 025 built and signed off the base
+layers of both outlines from the RTL of release 1.0, and run 026 made the ECO
 on them. `runs/runs.csv` gives each run's commit. Timing and power figures of
 paths through the SRAMs rest on their typical-only model, derated as the
 constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Base layers: sign-off verdict | SIGNOFF PASS | PASS | FAIL (ir 3.60%, 2 pins over slew) | 023 |
-| Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 023 |
-| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.79% | 48.87% | 023 (check_final) |
-| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.286 / +0.093 ns | +0.472 / +0.114 ns | 023 |
-| Base layers: static drop, worst rail | <= 3% | 2.31% | 3.60% | 023 |
-| Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | 0 / clean / 0 | 023 |
-| Spare clusters, free spares | every corridor point within 300 um | 21, 231 | 21, 231 | 023 (check_final) |
-| ECO: frozen base layers, pins, outline, held layers | pass | pass (5 contacts excepted, li1 mask equal) | ECO route not closed | 024 |
-| ECO: equivalence with the 1.1 RTL | pass | pass | not run | 024 |
-| ECO: sign-off verdict | SIGNOFF PASS | FAIL (electrical: slew and load on long patch nets) | not run | 024 |
-| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 024 |
-| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 024 |
+| Base layers: sign-off verdict | SIGNOFF PASS | PASS | not judged: rebuild not finished | 025 |
+| Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025 |
+| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | not judged | 025 (check_final) |
+| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not judged | 025 |
+| Base layers: static drop, worst rail | <= 3% | 1.35% | not judged | 025 |
+| Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | not judged | 025 |
+| Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 (placement check) | 025 (check_final) |
+| ECO: sign-off verdict | SIGNOFF PASS | PASS | not run | 026 |
+| ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | not run | 026 |
+| ECO: equivalence with the 1.1 RTL | pass | pass | not run | 026 |
+| ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not run | 026 |
+| ECO: spares used, nets routed again | | 45, 71 | not run | 026 |
+| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 026 |
+| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 026 |
 
-Release 1.1 is therefore not signed off; the open items are listed under
-Status.
+Release 1.1 is therefore not signed off: the base outline is, before and after its ECO, and the shorter outline is not; the open items are listed under Status.
 
 ## Release 1.0
 
@@ -51,37 +52,43 @@ then the project's checks of the final layouts with exit 0, and `signoff run
 --release` gave SIGNOFF PASS on both configurations. That commit still builds
 release 1.0 as it was.
 
+
 ## Status
 
 Done for revision 1.1: the spare-cell plan in the specification with its
-review (design review, cases E1 to E4 and V1 to V10); base layers of both
-outlines from the RTL of release 1.0 taken from the history, with their DEF
-checksums committed and checked before the ECO (run 023); the RTL, model,
-bench and cases of revision 1.1, whose new checks fail on the 1.0 RTL; and
-the ECO as a make stage (`make eco-layouts`) that maps one logical patch
-onto free spares in each outline and routes the touched nets alone.
+review (design review, cases E1 to E4 and V1 to V10); the RTL, model, bench
+and cases of revision 1.1, whose new checks fail on the 1.0 RTL (run 024);
+base layers of both outlines from the RTL of release 1.0 taken from the
+history, with their DEF checksums committed and checked before the ECO (run
+025); the ECO as a make stage (`make eco-layouts`) that maps one logical
+patch onto free spares in each outline and routes the touched nets alone; and
+the base outline signed off before and after its ECO (runs 025 and 026), with
+its final-layout checks (floorplan and spares, scan shift through eight
+chains, SRAM hold 0.499 / 0.168 ns at ss / ff) and the layout picture with
+the 45 spares that the ECO uses marked.
 
 Open:
 
-* The shorter outline's base layers fail sign-off on static drop (3.54% /
-  3.60% at a repair buffer in the south-west corner, below RB0) and on two
-  pins over the slew limit (0.518 and 0.512 ns against 0.5 ns).
-* The base outline's ECO layout fails the electrical check: the three nets
-  between the two groups of control-port registers and some register nets
-  are routed round PI2, up to 2.6 mm, because the held wires fill the west
-  channel, and the spares that drive them break the slew and load limits
-  (77 pins at ss). Buffering them with the spare ``buf_4`` cells, or keeping
-  tracks free in the west channel in the base layers, is not done.
-* The shorter outline's ECO route leaves one violation and one antenna
-  violation.
-* Five contacts of rerouted nets land 45 to 90 nm from their base-layer
-  places; they are listed as exceptions of the held-layer comparison, whose
-  li1 check counts them, and the XOR of the held masks (`make
-  eco-mask-check`) finds li1, licon1, poly and diffusion unchanged.
-* The hand-off views of the base outline's ECO layout are built and its
-  netlist equals that of the signed-off DEF; the full hand-off check, the
-  release run from a fresh clone and `signoff run --release` on the ECO
-  configurations are not done.
+* The shorter outline: its base layers with the plan of run 025 were being
+  built again when the session ended, after a control-port cluster that
+  stood one cell a row in a column 70 um tall left its ECO route with some
+  500 violations; the start rule that mends this leaves the base outline's
+  placement unchanged. Two builds of the shorter outline with earlier plans
+  of run 025 passed sign-off (30 checks each), and trial ECO routes on the
+  second stopped at 7 violations at the ends of the west channel, so its ECO
+  is open too.
+* Contacts of 13 rerouted nets of the base outline's ECO land 15 to 105 nm
+  from their base-layer places, or are gone where a net lost its last load;
+  they are listed as exceptions of the held-layer comparison, whose li1
+  check counts them, and the XOR of the held masks finds li1, licon1, poly
+  and diffusion unchanged.
+* The ECO copies one gate of the response logic (``o21ai_0``) onto a spare,
+  whose output then drives the patch; the original gate stays in place with
+  no load.
+* The release run from a fresh clone, `signoff run --release` on the ECO
+  configurations, the full hand-off check of the ECO layouts and the
+  integration figures of the 1.1 layouts (the notes keep those of run 021)
+  are not done.
 * One mutant survives in `spc_reorder` as before, and timing through the
   SRAMs rests on their typical-only views.
 
@@ -107,7 +114,7 @@ Other targets:
 |---|---|
 | `make synth` | Netlist in `build/spc/synth/` |
 | `make gds OUTLINE=base` (or `short`) | Base layers, floorplan to GDS, in `build/spc/OUTLINE/`, from the RTL of release 1.0 |
-| `make base-layers-check` | Final DEFs of the base layers against the checksums of run 023 |
+| `make base-layers-check` | Final DEFs of the base layers against the checksums of run 025 |
 | `make eco-layouts` | Revision 1.1 ECO of both outlines in `build/spc/base_eco/` and `short_eco/` |
 | `make eco-mask-check` | Held masks of each ECO layout against its base layers, by XOR |
 | `make signoff` | Base layers, ECO and sign-off of both ECO layouts, then the project's checks of them |
