@@ -634,20 +634,19 @@ example ``spare_x4y2_nand2_2_1``), its tie cell ``CLUSTER_tie`` and its tie
 net ``CLUSTER_low``. A spare is free while all its inputs are on its
 cluster's tie net and its output drives its diode alone.
 
-The spares count in the utilization of both outlines. Placement trials of
-the base and shorter outlines with the spares gave the figures below, which
-the floorplan check reports.
+The spares count in the utilization of both outlines. The placed base layers
+of run 025 gave the figures below, which the floorplan check reports.
 
 ==============================  =============  =============
 Item                            Base           Shorter
 ==============================  =============  =============
 Clusters in the corridor        18             18
-Clusters at the control port    3              3
-Spare cells, diodes, ties       483            483
-Area (um2)                      2,628          2,628
-Share of the free area          0.28 point     0.32 point
+Clusters at the control port    5              5
+Spare cells, diodes, ties       671            671
+Area (um2)                      3,836          3,836
+Share of the free area          0.40 point     0.46 point
 Farthest corridor point (um)    253.6          240.0
-Farthest other point (um)       1194.8         1194.8
+Farthest other point (um)       1210.9         1210.9
 ==============================  =============  =============
 
 Power Grid
