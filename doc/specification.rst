@@ -770,11 +770,17 @@ In each outline the gates are mapped onto free spares by a script:
 * A load more than 60 um from its source is driven by a free ``buf_4``, or a
   ``buf_8`` where the farthest load is more than 150 um away, within 60 um
   of the source (90 um or 120 um where none is left), whose input joins the
-  source net. A ``nor2_2`` rises in 0.5 ns into some 25 fF at the slow
-  corner, and a ``buf_4`` drove 650 um of wire in 0.64 ns (run 025).
+  source net; beyond 300 um a ``buf_4`` feeds a ``buf_8`` within 150 um of
+  it. A ``nor2_2`` rises in 0.5 ns into some 25 fF at the slow corner, and a
+  ``buf_4`` drove 650 um of wire in 0.64 ns (run 025).
 * The slew of every touched net is then estimated on a global route at the
   slow corner, and the patch loads of a net over 0.35 ns move to a repeater
-  beside its driver, where one is free.
+  beside its driver, where one is free and nearer to the driver than the
+  loads. Otherwise a gate of the base layers that drives them is copied onto
+  a free spare of its kind beside the loads, with its inputs joined to the
+  gate's input nets, and the loads move to the copy: the ``o21ai_0`` that
+  drives the response register rose in 0.56 ns into one patch gate 13 um
+  away (run 026).
 
 Only the nets whose pins change are routed again, with every other wire held
 as fixed metal. Each touched net is guided by its global route and by the
