@@ -92,5 +92,8 @@ check with the spares counted as used or free (279 of 324 free, utilization
 41.78%), the scan shift simulation through all eight chains, and the SRAM
 hold check (worst 0.499 ns at ss and 0.168 ns at ff). The XOR of the held
 masks finds li1, licon1, poly and diffusion equal. The layout picture marks
-the 45 spares that the ECO uses. The hand-off views of the ECO layout, the
-integration figures and the release run were not made in this run.
+the 45 spares that the ECO uses. ``make handoff OUTLINE=base_eco`` wrote the
+hand-off views of the ECO layout, and the netlist that it hands off is byte
+for byte the netlist written from the signed-off final DEF. The whole
+hand-off check, which compares the abstract with the shorter outline's, the
+integration figures of the 1.1 layouts and the release run were not made.
