@@ -18,9 +18,9 @@ later changes in metal alone.
 Revision 1.1 changes the control port's responses (SLVERR for unmapped
 addresses and read-only writes, ID 0x53504302) and is made as a metal-only
 ECO on base layers that hold spare cells. The table gives the targets
-against the runs of that revision: run 025 built and signed off the base
-layers of both outlines from the RTL of release 1.0, and run 026 made the ECO
-on them. `runs/runs.csv` gives each run's commit. Timing and power figures of
+against the runs of that revision: run 025 built the base layers of both
+outlines from the RTL of release 1.0 and signed off the base outline's, and
+run 026 made the ECO on them. `runs/runs.csv` gives each run's commit. Timing and power figures of
 paths through the SRAMs rest on their typical-only model, derated as the
 constraints say, and are estimates.
 
@@ -41,7 +41,9 @@ constraints say, and are estimates.
 | Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 026 |
 | Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 026 |
 
-Release 1.1 is therefore not signed off: the base outline is, before and after its ECO, and the shorter outline is not; the open items are listed under Status.
+Release 1.1 is therefore not signed off: the base outline is, before and
+after its ECO, and the shorter outline is not; the open items are listed
+under Status.
 
 ## Release 1.0
 
@@ -51,7 +53,6 @@ signoff` rebuilt both outlines to GDS, ran the sign-off command on each and
 then the project's checks of the final layouts with exit 0, and `signoff run
 --release` gave SIGNOFF PASS on both configurations. That commit still builds
 release 1.0 as it was.
-
 
 ## Status
 
@@ -70,7 +71,7 @@ the 45 spares that the ECO uses marked.
 Open:
 
 * The shorter outline: its base layers with the plan of run 025 were being
-  built again when the session ended, after a control-port cluster that
+  built again when this status was written, after a control-port cluster that
   stood one cell a row in a column 70 um tall left its ECO route with some
   500 violations; the start rule that mends this leaves the base outline's
   placement unchanged. Two builds of the shorter outline with earlier plans
