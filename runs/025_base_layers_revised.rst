@@ -61,8 +61,7 @@ Result
 
 The base outline gave SIGNOFF PASS (29 checks, with frozen, rebuilt, levels,
 faults and record not applicable in a recording run). The shorter outline's base layers of this
-plan were being built again when this record was written (see below), so its
-column is empty.
+plan did not build (see below), so its column is empty.
 
 ==============================  =================  =================
 Figure                          Base               Shorter
@@ -97,8 +96,11 @@ cleared once the limit was raised to 20. On that build the west channel's
 control-port cluster started 5 um from its rows' east end and was packed one
 cell a row in a column 70 um tall, and the ECO route of run 026 left some 500
 violations there. A cluster now starts 10 um or more from its row's end,
-which leaves the base outline's placement byte for byte the same; the
-shorter outline was being built again with that rule.
+which leaves the base outline's placement byte for byte the same. The
+shorter outline's build with that rule stopped in its second repair round:
+detailed routing left one violation over RT after eight passes, and two
+antenna violations stayed after four rounds of antenna repair, so the stage
+failed and its base layers of this plan were not judged.
 
 Checksums
 =========

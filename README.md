@@ -26,7 +26,7 @@ constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Base layers: sign-off verdict | SIGNOFF PASS | PASS | not judged: rebuild not finished | 025 |
+| Base layers: sign-off verdict | SIGNOFF PASS | PASS | not judged: rebuild stopped in a repair round | 025 |
 | Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025 |
 | Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | not judged | 025 (check_final) |
 | Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not judged | 025 |
@@ -70,10 +70,12 @@ the 45 spares that the ECO uses marked.
 
 Open:
 
-* The shorter outline: its base layers with the plan of run 025 were being
-  built again when this status was written, after a control-port cluster that
-  stood one cell a row in a column 70 um tall left its ECO route with some
-  500 violations; the start rule that mends this leaves the base outline's
+* The shorter outline: its base layers with the final plan of run 025 did
+  not build. The second repair round stopped with two antenna violations
+  left after four rounds of repair, and detailed routing with one violation
+  over RT. The rebuild followed a control-port cluster that stood one cell a
+  row in a column 70 um tall and left the ECO route with some 500
+  violations; the start rule that mends this leaves the base outline's
   placement unchanged. Two builds of the shorter outline with earlier plans
   of run 025 passed sign-off (30 checks each), and trial ECO routes on the
   second stopped at 7 violations at the ends of the west channel, so its ECO
