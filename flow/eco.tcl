@@ -12,6 +12,7 @@ source $flow_dir/setup.tcl
 set block [ord::get_db_block]
 
 source $flow_dir/scenes.tcl
+source $flow_dir/route_close.tcl
 
 # ----------------------------------------------------------------------------
 # Extracted wires
@@ -222,81 +223,6 @@ proc upsize_clock_drivers_once {} {
   return $resized
 }
 
-# ----------------------------------------------------------------------------
-# Closing the route
-# ----------------------------------------------------------------------------
-# Each closing round repairs what the last detailed route left: antennas by
-# diodes and jumpers, and route violations by routing again. The router ends
-# a call whose count falls too slowly, and a further call goes on from its
-# wires; in the shorter outline, after a round had buffered 96 nets, one
-# short on met1 at RT's south-east corner outlived four calls (two nets, more
-# nets than tracks). From the second closing round on, the nets named in the
-# violations therefore lose their wires and are routed again from the global
-# route, which may lead them another way. A round whose route is clean and
-# free of antennas ends the loop at once, so a layout that needed no closing
-# round comes out as before.
-proc violation_nets {drc_report} {
-  set names {}
-  if {![file exists $drc_report]} { return $names }
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} { continue }
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-
-proc route_clean {drc_report} {
-  return [expr {![file exists $drc_report] || [file size $drc_report] == 0}]
-}
-
-proc reroute_nets {names} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL"} { error "route violation names net $name, which the database does not hold" }
-    if {[$net isSpecial]} { continue }
-    lappend nets $net
-  }
-  if {[llength $nets] == 0} { return 0 }
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
-  return [llength $nets]
-}
-
-set closing_round_limit 6
-proc close_route {drc_report antenna_report} {
-  global closing_round_limit
-  set diode_cell sky130_fd_sc_hd__diode_2
-  set round 0
-  while {1} {
-    set antenna_count [check_antennas -report_file $antenna_report]
-    set clean [route_clean $drc_report]
-    if {$antenna_count == 0 && $clean} { break }
-    if {[incr round] > $closing_round_limit} {
-      error "after $closing_round_limit closing rounds: $antenna_count antenna violations, route [expr {$clean ? {clean} : "violations in $drc_report"}]"
-    }
-    if {$antenna_count > 0} {
-      repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-      detailed_placement
-    }
-    if {!$clean && $round > 1} {
-      puts "closing round $round: [reroute_nets [violation_nets $drc_report]] nets routed again from the global route"
-    }
-    detailed_route -output_drc $drc_report -verbose 1
-  }
-  puts "route closed after $round closing rounds"
-}
-
 set resize_only [expr {[info exists ::env(ECO_RESIZE_ONLY)] && $::env(ECO_RESIZE_ONLY)}]
 if {$resize_only && !$repair_round && [llength [clock_slew_drivers]] > 0} {
   set repair_round 1
@@ -321,6 +247,7 @@ if {$repair_round} {
   set drc_report $run_dir/reports/${eco_output}_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
   close_route $drc_report $run_dir/reports/${eco_output}_antennas.rpt
+  mend_detours $drc_report $run_dir/reports/${eco_output}_antennas.rpt
 }
 
 write_db  $run_dir/$eco_output.odb

@@ -26,7 +26,7 @@ define run_timed_stage
 	  || (tail -n 30 $(@D)/logs/$(2).log; rm -f $@ $(@:.odb=.def); exit 1)
 endef
 
-MODE_INPUTS   = $(STAGE_INPUTS) $(MODE_SDC) flow/scenes.tcl
+MODE_INPUTS   = $(STAGE_INPUTS) $(MODE_SDC) flow/scenes.tcl flow/route_close.tcl
 
 $(DESIGN_DIR)/%/4_cts.odb: $(call content,$(DESIGN_DIR)/%/3_place.odb $(MODE_INPUTS) flow/cts.tcl)
 	$(call run_timed_stage,flow/cts.tcl,4_cts)

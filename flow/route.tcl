@@ -10,6 +10,7 @@ source $flow_dir/setup.tcl
 set block [ord::get_db_block]
 
 source $flow_dir/scenes.tcl
+source $flow_dir/route_close.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -91,22 +92,11 @@ check_placement
 detailed_route -output_drc $run_dir/reports/5_route_drc.rpt -verbose 1
 
 # Nets rerouted by the detailed router can break the rules again, so antenna
-# repair and routing are repeated until the check is clean.
-set antenna_rounds 0
-while {[set antenna_count [check_antennas -report_file $run_dir/reports/5_antennas.rpt]] > 0} {
-  if {[incr antenna_rounds] > 3} {
-    error "$antenna_count antenna violations left after $antenna_rounds rounds of repair"
-  }
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-  detailed_placement
-  detailed_route -output_drc $run_dir/reports/5_route_drc.rpt -verbose 1
-}
-puts "antenna violations: $antenna_count after $antenna_rounds further rounds"
-
+# repair and routing are repeated until the check is clean, and detoured nets
+# are routed again within their pins' box.
 set drc_report $run_dir/reports/5_route_drc.rpt
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  error "detailed routing left violations, see $drc_report"
-}
+close_route $drc_report $run_dir/reports/5_antennas.rpt
+mend_detours $drc_report $run_dir/reports/5_antennas.rpt
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
