@@ -205,34 +205,9 @@ global_route {*}$global_route_options -allow_congestion -congestion_report_file 
 # net's guides are therefore widened by the box round its pins, with a
 # margin, on every routing layer: the detailed router takes the shortest
 # way that it finds within them.
-set guide_margin [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
-set guide_layers {}
-foreach name {met1 met2 met3 met4} {
-  lappend guide_layers [[[ord::get_db] getTech] findLayer $name]
-}
-set die [$block getDieArea]
+source [file join [file dirname [info script]] route_close.tcl]
 dict for {name net} $touched {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if {[llength $xs] < 4} { continue }
-  set box [odb::Rect]
-  $box init [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $guide_margin)}] \
-            [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $guide_margin)}] \
-            [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $guide_margin)}] \
-            [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $guide_margin)}]
-  foreach layer $guide_layers {
-    odb::dbGuide_create $net $layer $layer $box 0
-  }
+  add_pin_box_guides $net 15.0
 }
 
 # ----------------------------------------------------------------------------
@@ -260,19 +235,40 @@ proc touched_antennas {touched} {
   return $count
 }
 
-set antenna_rounds 0
-while {[set antenna_count [touched_antennas $touched]] > 0} {
-  if {[incr antenna_rounds] > 3} {
-    error "$antenna_count antenna violations on touched nets after $antenna_rounds rounds"
+# Closing rounds: antennas are mended by jumpers, and a route that the
+# router left with violations is taken on by a further call from its wires.
+# From the second round on, the touched nets that the violations name lose
+# their wires and are routed again within their guides, and from the third
+# round on within the box round their pins widened by 40 um, so that they
+# may go round a crowded corner. Held nets keep their metal, so a violation
+# between two held nets cannot be mended here and stops the stage.
+set closing_rounds 0
+while {1} {
+  set antenna_count [touched_antennas $touched]
+  set clean [expr {![file exists $drc_report] || [file size $drc_report] == 0}]
+  if {$antenna_count == 0 && $clean} { break }
+  if {[incr closing_rounds] > 4} {
+    error "after 4 closing rounds: $antenna_count antenna violations on touched nets, route [expr {$clean ? {clean} : "violations in $drc_report"}]"
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
+  if {$antenna_count > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
+  }
+  if {!$clean && $closing_rounds > 1} {
+    set unrouted {}
+    foreach name [violation_nets $drc_report] {
+      if {![dict exists $touched $name]} { continue }
+      set net [dict get $touched $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      if {$closing_rounds > 2} { add_pin_box_guides $net 40.0 }
+      lappend unrouted $name
+    }
+    if {[llength $unrouted] == 0} { error "route violations between held nets alone, see $drc_report" }
+    puts "closing round $closing_rounds: [llength $unrouted] touched nets routed again: $unrouted"
+  }
   detailed_route {*}$route_options
 }
-puts "antenna violations on touched nets: $antenna_count after $antenna_rounds further rounds"
-
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  error "detailed routing left violations, see $drc_report"
-}
+puts "route closed after $closing_rounds closing rounds"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -104,7 +104,7 @@ $(DESIGN_DIR)/%_eco/eco_patched.odb: $(call content,$(DESIGN_DIR)/%/final.def $(
 $(DESIGN_DIR)/%_eco/eco_patched.def: $(DESIGN_DIR)/%_eco/eco_patched.odb ;
 
 $(DESIGN_DIR)/%_eco/eco_routed.def: $(call content,$(DESIGN_DIR)/%_eco/eco_patched.def $(SRAM_LEF) \
-    flow/eco_route.tcl scripts/eco_splice.py)
+    flow/eco_route.tcl flow/route_close.tcl scripts/eco_splice.py)
 	$(call run_eco_stage,flow/eco_route.tcl,ECO_DEF_IN=$(@D)/eco_patched.def ECO_NETS=$(@D)/eco_nets.txt \
 	  ECO_ROUTED_DEF=$(@D)/eco_route_only.def GLOBAL_ROUTE_ARGS='$(PNR_GLOBAL_ROUTE_ARGS)' \
 	  ECO_ROUTE_ARGS='$(PNR_ECO_ROUTE_ARGS)',eco_route)
