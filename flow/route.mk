@@ -8,7 +8,7 @@ KIT_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd
 SRAM_GDS     := $(SRAM_REF)/gds/$(SRAM).gds
 MODE_SDC     := $(SDC) $(SHIFT_SDC) constraints/$(DESIGN)_common.sdc
 
-.PHONY: cts route eco finish gds
+.PHONY: cts route eco mend finish gds
 
 # Sign-off reads the final DEF, which make would otherwise delete as a step
 # on the way to the GDS
@@ -52,7 +52,12 @@ $(DESIGN_DIR)/%/5_eco4.odb: $(call content,$(DESIGN_DIR)/%/5_eco3.odb $(MODE_INP
 $(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_eco4.odb $(MODE_INPUTS) flow/eco.tcl)
 	$(call run_timed_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco4 ECO_OUTPUT=5_eco ECO_RESIZE_ONLY=1)
 
-$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
+# Long signal nets of two or three pins are routed again within their pins'
+# box; a layout with none passes the database on unchanged.
+$(DESIGN_DIR)/%/5_mend.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(MODE_INPUTS) flow/mend.tcl)
+	$(call run_timed_stage,flow/mend.tcl,5_mend)
+
+$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
 
 $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;
@@ -75,5 +80,6 @@ $(DESIGN_DIR)/%/final.gds: $(call content,$(DESIGN_DIR)/%/final.def $(SRAM_LEF) 
 cts:    $(RUN_DIR)/4_cts.odb
 route:  $(RUN_DIR)/5_route.odb
 eco:    $(RUN_DIR)/5_eco.odb
+mend:   $(RUN_DIR)/5_mend.odb
 finish: $(RUN_DIR)/6_final.odb
 gds:    $(RUN_DIR)/final.gds
