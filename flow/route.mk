@@ -57,7 +57,13 @@ $(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_eco4.odb $(MODE_INPU
 $(DESIGN_DIR)/%/5_mend.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(MODE_INPUTS) flow/mend.tcl)
 	$(call run_timed_stage,flow/mend.tcl,5_mend)
 
-$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
+# A repair round after the mend, since the nets routed again there move
+# their neighbours' wires: in the shorter outline the mend left one RT read
+# path 25 ps short and six pins over the slew limit at the slow corner
+$(DESIGN_DIR)/%/5_repair.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(MODE_INPUTS) flow/eco.tcl)
+	$(call run_timed_stage,flow/eco.tcl,5_repair,ECO_INPUT=5_mend ECO_OUTPUT=5_repair)
+
+$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_repair.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
 
 $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;
