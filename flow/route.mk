@@ -53,17 +53,14 @@ $(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_eco4.odb $(MODE_INPU
 	$(call run_timed_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco4 ECO_OUTPUT=5_eco ECO_RESIZE_ONLY=1)
 
 # Long signal nets of two or three pins are routed again within their pins'
-# box; a layout with none passes the database on unchanged.
+# box; a layout with none passes the database on unchanged. A repair round
+# of the ECO script after it was tried on the shorter outline: its route
+# closed only in the sixth closing round, and its buffers on RT's read nets
+# left the slow corner 2.56 ns short, so the mend stays the last stage.
 $(DESIGN_DIR)/%/5_mend.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(MODE_INPUTS) flow/mend.tcl)
 	$(call run_timed_stage,flow/mend.tcl,5_mend)
 
-# A repair round after the mend, since the nets routed again there move
-# their neighbours' wires: in the shorter outline the mend left one RT read
-# path 25 ps short and six pins over the slew limit at the slow corner
-$(DESIGN_DIR)/%/5_repair.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(MODE_INPUTS) flow/eco.tcl)
-	$(call run_timed_stage,flow/eco.tcl,5_repair,ECO_INPUT=5_mend ECO_OUTPUT=5_repair)
-
-$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_repair.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
+$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
 
 $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;
