@@ -112,7 +112,8 @@ S7    At about 25,300 cells the core is  serious   Gaps re-split by what faces t
 Review of the Implementation
 ============================
 
-The cases below were found in the landed project after run 019. Each is
+The cases below were found in the landed project after run 019 (F1 to F7)
+and in the builds of the base layers of revision 1.1 (F8 and F9). Each is
 shown by the run or test in the last column.
 
 ====  =================================  ========  ====================================  ==========================
@@ -146,6 +147,22 @@ F7    The outline missed 42% by 1.8      serious   Outline sized from run 019's 
                                                    511 rows high, core 19.32 um
                                                    narrower, soft blockages over the
                                                    east column's strips
+F8    The global router leads nets of    serious   Nets over 300 um and over twice       Open for the shorter
+      the shorter outline round RT:                their pins' half perimeter plus       outline. Run 027: 24 + 3
+      two-pin nets 90 to 750 um apart              200 um are routed again by the        nets mended in the route
+      came out 1.7 to 2.5 mm long, and             detailed router alone within their    and repair rounds; the
+      four broke the slew limit (1.56              pins' box in every route and repair   mend stage took eight
+      ns against 0.5)                              round; a mend stage after the last    more from 1.6 to 1.7 mm
+                                                   round does the same for nets of two   down, but their new
+                                                   or three pins over 1.3 times their    wires left the RT read
+                                                   half perimeter plus 100 um            path 25 ps short and six
+                                                                                         pins over the slew limit.
+                                                                                         The base outline has none
+F9    A stage fails on one route         serious   Closing rounds: antenna repair, then  Route logs of run 027:
+      violation or antenna that the                from the second round the violating   the shorter outline's
+      router's passes do not clear                 nets routed again from the global     route and first repair
+                                                   route, up to six rounds; the ECO      round closed in two and
+                                                   route likewise, up to four            three rounds
 ====  =================================  ========  ====================================  ==========================
 
 Review of Revision 1.1

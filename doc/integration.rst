@@ -136,22 +136,29 @@ midway between the early and late arrival, which the 5% derates place on
 either side of it. The sinks are the registers, the clock inputs of the
 clock gates and the clock pins of the seven SRAMs.
 
-The insertion delays of the base outline are given below, as minimum, mean
-and maximum in ns (run 021).
+The insertion delays of the base outline's release layout (revision 1.1,
+``build/spc/base_eco``) are given below, as minimum, mean and maximum in ns
+(run 027).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,703  2.989 / 3.031 / 3.258   1.663 / 1.692 / 1.814   1.098 / 1.129 / 1.193
-``clk``, clock gates              19     1.237 / 2.167 / 2.455   0.706 / 1.201 / 1.357   0.476 / 0.794 / 0.898
-``clk``, SRAM clock pins          14     3.005 / 3.164 / 3.263   1.685 / 1.769 / 1.836   1.124 / 1.170 / 1.208
-``s_axi_aclk``, registers         1,152  3.219 / 3.247 / 3.315   1.783 / 1.798 / 1.836   1.190 / 1.200 / 1.224
-Skew, mean register arrival              +0.216                  +0.106                  +0.071
+``clk``, registers                4,703  3.489 / 3.580 / 3.729   1.938 / 2.004 / 2.067   1.277 / 1.332 / 1.368
+``clk``, clock gates              19     1.797 / 2.686 / 3.028   1.013 / 1.504 / 1.704   0.670 / 0.995 / 1.132
+``clk``, SRAM clock pins          14     3.591 / 3.651 / 3.685   2.003 / 2.048 / 2.078   1.323 / 1.357 / 1.381
+``s_axi_aclk``, registers         1,152  3.654 / 3.689 / 3.751   2.010 / 2.028 / 2.063   1.341 / 1.352 / 1.371
+Skew, mean register arrival              +0.109                  +0.024                  +0.020
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
-The insertion delays of the shorter outline are given below in the same
-form (run 021).
+These are 0.55 ns (slow), 0.31 ns (typical) and 0.20 ns (fast) later at the
+``clk`` registers than in the layouts of release 1.0 (run 021): the base
+layers of revision 1.1 carry the spare cells and a clock tree built again
+round them. The ECO of revision 1.1 routes no clock net again.
+
+The insertion delays of the shorter outline's release 1.0 layout are given
+below in the same form (run 021); its base layers of revision 1.1 are not
+signed off.
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
@@ -298,7 +305,9 @@ effect, to an access of an unmapped address (0x020 to 0x0FC and 0x180 to
 Software that probes the map by reading unmapped words must expect SLVERR.
 Revision 1.1 is made in metal only on the base layers of run 025, in
 ``build/spc/base_eco`` and ``build/spc/short_eco``, and ``make handoff
-OUTLINE=base_eco`` writes its views.
+OUTLINE=base_eco`` writes its views. Only the base outline's layout of
+revision 1.1 is signed off; the shorter outline's base layers of revision
+1.1 are open (run 027).
 
 Spare cells
 -----------
@@ -320,8 +329,8 @@ and row) or ``spare_p0`` to ``spare_p4``, cells ``CLUSTER_KIND_N``, tie net
 Item                         Base           Shorter
 ===========================  =============  =============
 Spares in the base layers    324            324
-Used by revision 1.1         45             see run 026
-Free after revision 1.1      279            see run 026
+Used by revision 1.1         45             not made
+Free after revision 1.1      279            not made
 ===========================  =============  =============
 
 In the base outline the patch's 35 gates took 12 ``inv_2``, 10 ``nand2_2``,
@@ -367,13 +376,15 @@ The block keeps the static drop within 3% of the 1.80 V supply (54 mV) on
 each rail, with feed points only at the west and east ends of every strap
 and each SRAM counted at 6 mW. That 3% is the block's share of the chip's
 drop budget, since the chip grid's own drop adds to it. The drops reached are
-given below (run 021).
+given below: for the base outline its revision 1.1 layout (runs 026 and 027),
+for the shorter outline its release 1.0 layout (run 021), since its base
+layers of revision 1.1 are not signed off.
 
 =========================  ==============  ==============
 Rail                       Base            Shorter
 =========================  ==============  ==============
-``vccd1``                  2.82%           1.96%
-``vssd1``                  2.87%           2.00%
+``vccd1``                  1.27%           1.96%
+``vssd1``                  1.35%           2.00%
 =========================  ==============  ==============
 
 Signals use met1 to met4 only. met5 above the block carries nothing but the

@@ -37,3 +37,6 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 024_eco_revision_1_1,2026-12-21,06ca01b,base_eco,final (full sign-off: FAIL on electrical),+0.286,0.000,+0.093,0,0,381984
 025_base_layers_revised,2026-12-21,e72fceb,base,final (full sign-off: PASS),+0.222,0.000,+0.115,0,0,381925
 026_eco_revision_1_1,2026-12-21,e72fceb,base_eco,final (full sign-off: PASS),+0.222,0.000,+0.115,0,0,381925
+027_shorter_outline_mend,2026-12-21,4cb71fb,base_eco,final (full sign-off without the 1.1 netlist then size/equiv/gatesim/record: PASS),+0.222,0.000,+0.115,0,0,381925
+027_shorter_outline_mend,2026-12-21,4cb71fb,short,final without the mend (slack and electrical: FAIL on electrical),+0.031,0.000,+0.117,,,
+027_shorter_outline_mend,2026-12-21,5cce841,short,final after the mend (slack and electrical: FAIL on slack and electrical),-0.025,-0.036,+0.117,,,

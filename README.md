@@ -19,27 +19,30 @@ Revision 1.1 changes the control port's responses (SLVERR for unmapped
 addresses and read-only writes, ID 0x53504302) and is made as a metal-only
 ECO on base layers that hold spare cells. The table gives the targets
 against the runs of that revision: run 025 built the base layers of both
-outlines from the RTL of release 1.0 and signed off the base outline's, and
-run 026 made the ECO on them. `runs/runs.csv` gives each run's commit. Timing and power figures of
-paths through the SRAMs rest on their typical-only model, derated as the
+outlines from the RTL of release 1.0 and signed off the base outline's, run
+026 made the ECO on them, and run 027 built everything again from committed
+files, confirmed the base outline's base layers and ECO with the same
+figures, and tried the shorter outline's base layers with a mend stage.
+`runs/runs.csv` gives each run's commit. Timing and power figures of paths
+through the SRAMs rest on their typical-only model, derated as the
 constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Base layers: sign-off verdict | SIGNOFF PASS | PASS | not judged: rebuild stopped in a repair round | 025 |
+| Base layers: sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack -0.025 ns and 6 pins over the slew limit at ss (`--only slack,electrical`) | 025, 027 |
 | Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025 |
 | Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | not judged | 025 (check_final) |
-| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not judged | 025 |
+| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | -0.025 / +0.117 ns | 025, 027 |
 | Base layers: static drop, worst rail | <= 3% | 1.35% | not judged | 025 |
 | Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | not judged | 025 |
 | Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 (placement check) | 025 (check_final) |
-| ECO: sign-off verdict | SIGNOFF PASS | PASS | not run | 026 |
-| ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | not run | 026 |
-| ECO: equivalence with the 1.1 RTL | pass | pass | not run | 026 |
-| ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not run | 026 |
-| ECO: spares used, nets routed again | | 45, 71 | not run | 026 |
-| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 026 |
-| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 026 |
+| ECO: sign-off verdict | SIGNOFF PASS | PASS | not run | 026, 027 |
+| ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | not run | 026, 027 |
+| ECO: equivalence with the 1.1 RTL | pass | pass | not run | 026, 027 |
+| ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not run | 026, 027 |
+| ECO: spares used, nets routed again | | 45, 71 | not run | 026, 027 |
+| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 026, 027 |
+| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 026, 027 |
 
 Release 1.1 is therefore not signed off: the base outline is, before and
 after its ECO, and the shorter outline is not; the open items are listed
@@ -59,27 +62,30 @@ release 1.0 as it was.
 Done for revision 1.1: the spare-cell plan in the specification with its
 review (design review, cases E1 to E4 and V1 to V10); the RTL, model, bench
 and cases of revision 1.1, whose new checks fail on the 1.0 RTL (run 024);
-base layers of both outlines from the RTL of release 1.0 taken from the
-history, with their DEF checksums committed and checked before the ECO (run
+the base outline's base layers from the RTL of release 1.0 taken from the
+history, with their DEF checksum committed and checked before the ECO (run
 025); the ECO as a make stage (`make eco-layouts`) that maps one logical
-patch onto free spares in each outline and routes the touched nets alone; and
-the base outline signed off before and after its ECO (runs 025 and 026), with
-its final-layout checks (floorplan and spares, scan shift through eight
-chains, SRAM hold 0.499 / 0.168 ns at ss / ff) and the layout picture with
-the 45 spares that the ECO uses marked.
+patch onto free spares in each outline and routes the touched nets alone; the
+base outline signed off before and after its ECO (runs 025 and 026), with its
+final-layout checks (floorplan and spares, scan shift through eight chains,
+SRAM hold 0.499 / 0.168 ns at ss / ff), the hand-off views of its ECO layout
+and the layout picture with the 45 spares that the ECO uses marked; and a
+rebuild of all of it from committed files into an empty build folder, which
+gave the same base-layer checksum and the same ECO figures (run 027).
 
 Open:
 
-* The shorter outline: its base layers with the final plan of run 025 did
-  not build. The second repair round stopped with two antenna violations
-  left after four rounds of repair, and detailed routing with one violation
-  over RT. The rebuild followed a control-port cluster that stood one cell a
-  row in a column 70 um tall and left the ECO route with some 500
-  violations; the start rule that mends this leaves the base outline's
-  placement unchanged. Two builds of the shorter outline with earlier plans
-  of run 025 passed sign-off (30 checks each), and trial ECO routes on the
-  second stopped at 7 violations at the ends of the west channel, so its ECO
-  is open too.
+* The shorter outline: its base layers of the final plan do not pass
+  sign-off. In run 027 the route and repair rounds routed 27 detoured nets
+  again within their pins' box and closed, but sign-off found six pins over
+  the slew limit on nets of two or three pins led 1.6 to 1.7 mm round the
+  west column. The mend stage routed ten such nets again within their box;
+  the new wires left an RT read path 25 ps short at ss and six pins over the
+  slew limit, and a repair round after the mend, tried and taken out again,
+  left the slow corner 2.56 ns short. `make gds OUTLINE=short` builds the
+  mended layout, which fails sign-off. Its ECO is open too, and
+  `eco/base_layers.sha256` still holds the checksum of an
+  earlier build, on which `make base-layers-check` fails.
 * Contacts of 13 rerouted nets of the base outline's ECO land 15 to 105 nm
   from their base-layer places, or are gone where a net lost its last load;
   they are listed as exceptions of the held-layer comparison, whose li1
@@ -88,10 +94,12 @@ Open:
 * The ECO copies one gate of the response logic (``o21ai_0``) onto a spare,
   whose output then drives the patch; the original gate stays in place with
   no load.
-* The release run from a fresh clone, `signoff run --release` on the ECO
-  configurations, the full hand-off check of the ECO layouts and the
-  integration figures of the 1.1 layouts (the notes keep those of run 021)
-  are not done.
+* The release run from a fresh clone and `signoff run --release` on the
+  shorter outline's ECO configuration are not done, nor the full hand-off
+  check of the ECO layouts, which compares each abstract with the other
+  outline's. The integration notes give the base outline's insertion
+  delays for the 1.1 layout (run 027) and keep run 021's for the shorter
+  outline.
 * One mutant survives in `spc_reorder` as before, and timing through the
   SRAMs rests on their typical-only views.
 
