@@ -33,7 +33,10 @@ drop 1.35%, and every one of the 30 checks passed over the two runs. Its
 final-layout checks pass as in run 026 (floorplan and spares, scan shift
 through the eight chains, SRAM hold 0.499 ns at ss and 0.168 ns at ff), and
 its integration figures were measured (the Samarium-SPC Integration Notes,
-section 3). ``signoff run --release`` on it is given below.
+section 3). ``signoff run --release`` on its configuration at commit f2eafd9
+(the ECO layout unchanged) gave SIGNOFF PASS with 31 checks passed and
+``rebuilt``, ``levels`` and ``faults`` not applicable, every figure within
+the recorded ones; its lines are in ``signoff/reports/spc_eco.txt``.
 
 Shorter outline
 ===============

@@ -40,3 +40,4 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 027_shorter_outline_mend,2026-12-21,4cb71fb,base_eco,final (full sign-off without the 1.1 netlist then size/equiv/gatesim/record: PASS),+0.222,0.000,+0.115,0,0,381925
 027_shorter_outline_mend,2026-12-21,4cb71fb,short,final without the mend (slack and electrical: FAIL on electrical),+0.031,0.000,+0.117,,,
 027_shorter_outline_mend,2026-12-21,5cce841,short,final after the mend (slack and electrical: FAIL on slack and electrical),-0.025,-0.036,+0.117,,,
+027_shorter_outline_mend,2026-12-21,f2eafd9,base_eco,final (full sign-off with --release: PASS),+0.222,0.000,+0.115,0,0,381925

@@ -36,7 +36,7 @@ constraints say, and are estimates.
 | Base layers: static drop, worst rail | <= 3% | 1.35% | not judged | 025 |
 | Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | not judged | 025 |
 | Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 (placement check) | 025 (check_final) |
-| ECO: sign-off verdict | SIGNOFF PASS | PASS | not run | 026, 027 |
+| ECO: sign-off verdict | SIGNOFF PASS | PASS (also with `--release`) | not run | 026, 027 |
 | ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | not run | 026, 027 |
 | ECO: equivalence with the 1.1 RTL | pass | pass | not run | 026, 027 |
 | ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not run | 026, 027 |
@@ -94,8 +94,9 @@ Open:
 * The ECO copies one gate of the response logic (``o21ai_0``) onto a spare,
   whose output then drives the patch; the original gate stays in place with
   no load.
-* The release run from a fresh clone and `signoff run --release` on the
-  shorter outline's ECO configuration are not done, nor the full hand-off
+* `signoff run --release` gave SIGNOFF PASS on the base outline's ECO
+  configuration (run 027). The release run from a fresh clone and the
+  release run of the shorter outline's ECO configuration are not done, nor the full hand-off
   check of the ECO layouts, which compares each abstract with the other
   outline's. The integration notes give the base outline's insertion
   delays for the 1.1 layout (run 027) and keep run 021's for the shorter
