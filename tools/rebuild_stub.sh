@@ -41,7 +41,8 @@ case $tool in
       flow/route.tcl)     stage=5_route;     input=$RUN_DIR/4_cts.odb ;;
       flow/eco.tcl)       stage=$ECO_OUTPUT; input=$RUN_DIR/$ECO_INPUT.odb ;;
       flow/mend.tcl)      stage=5_mend;      input=$RUN_DIR/5_eco.odb ;;
-      flow/finish.tcl)    stage=6_final;     input=$RUN_DIR/5_mend.odb ;;
+      flow/trim.tcl)      stage=5_trim;      input=$RUN_DIR/5_mend.odb ;;
+      flow/finish.tcl)    stage=6_final;     input=$RUN_DIR/5_trim.odb ;;
       *) echo "stub: no stage runs $script" >&2; exit 1 ;;
     esac
     echo "$OUTLINE/$stage" >> "$STAGE_LOG"
