@@ -213,15 +213,17 @@ integration-figures-bad: $(INTEGRATION_SCRIPTS)
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# The small picture in the README, from the final DEF of the base outline's
-# ECO layout, with the spare cells that the ECO uses marked
-PICTURE_DIR = $(DESIGN_DIR)/base_eco
+# The small pictures in the README, from the final DEF of each outline's
+# ECO layout, with the spare cells that the ECO uses marked:
+# `make picture` (base) and `make picture PICTURE_LAYOUT=short_eco`
+PICTURE_LAYOUT ?= base_eco
+PICTURE_DIR     = $(DESIGN_DIR)/$(PICTURE_LAYOUT)
 
 picture: $(PICTURE_DIR)/final.def scripts/layout_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< VIEWS_DIR=$(VIEWS_DIR) RESOLUTION=3.0 \
 	  MARK_CELLS=$(PICTURE_DIR)/eco_cells.txt \
-	  PNG_OUT=doc/images/spc_base.png openroad -no_init -exit scripts/layout_picture.tcl \
+	  PNG_OUT=doc/images/spc_$(PICTURE_LAYOUT:_eco=).png openroad -no_init -exit scripts/layout_picture.tcl \
 	  > $(PICTURE_DIR)/logs/picture.log 2>&1 || { tail -5 $(PICTURE_DIR)/logs/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------

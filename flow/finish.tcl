@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
-set input_db $::env(RUN_DIR)/5_mend.odb
+set input_db $::env(RUN_DIR)/5_trim.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 

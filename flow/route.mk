@@ -8,7 +8,7 @@ KIT_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd
 SRAM_GDS     := $(SRAM_REF)/gds/$(SRAM).gds
 MODE_SDC     := $(SDC) $(SHIFT_SDC) constraints/$(DESIGN)_common.sdc
 
-.PHONY: cts route eco mend finish gds
+.PHONY: cts route eco mend trim finish gds
 
 # Sign-off reads the final DEF, which make would otherwise delete as a step
 # on the way to the GDS
@@ -56,11 +56,18 @@ $(DESIGN_DIR)/%/5_eco.odb: $(call content,$(DESIGN_DIR)/%/5_eco4.odb $(MODE_INPU
 # box; a layout with none passes the database on unchanged. A repair round
 # of the ECO script after it was tried on the shorter outline: its route
 # closed only in the sixth closing round, and its buffers on RT's read nets
-# left the slow corner 2.56 ns short, so the mend stays the last stage.
+# left the slow corner 2.56 ns short. The trim after the mend therefore
+# works in place, for slew and setup margins: drivers resized where the
+# placer keeps every cell within 20 um, one buffer on a long net whose
+# driver cannot grow, and sizing alone for timing. It passes the database
+# on unchanged where the mend routed nothing.
 $(DESIGN_DIR)/%/5_mend.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(MODE_INPUTS) flow/mend.tcl)
 	$(call run_timed_stage,flow/mend.tcl,5_mend)
 
-$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
+$(DESIGN_DIR)/%/5_trim.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(DESIGN_DIR)/%/5_eco.odb $(MODE_INPUTS) flow/trim.tcl)
+	$(call run_timed_stage,flow/trim.tcl,5_trim)
+
+$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_trim.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
 
 $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;
@@ -84,5 +91,6 @@ cts:    $(RUN_DIR)/4_cts.odb
 route:  $(RUN_DIR)/5_route.odb
 eco:    $(RUN_DIR)/5_eco.odb
 mend:   $(RUN_DIR)/5_mend.odb
+trim:   $(RUN_DIR)/5_trim.odb
 finish: $(RUN_DIR)/6_final.odb
 gds:    $(RUN_DIR)/final.gds

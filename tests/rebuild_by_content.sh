@@ -72,7 +72,7 @@ build_and_expect() {
   fi
 }
 
-all_stages="synth base/1_floorplan base/2_scan base/3_place base/4_cts base/5_route base/5_eco base/5_eco1 base/5_eco2 base/5_eco3 base/5_eco4 base/5_mend base/6_final base/final_gds"
+all_stages="synth base/1_floorplan base/2_scan base/3_place base/4_cts base/5_route base/5_eco base/5_eco1 base/5_eco2 base/5_eco3 base/5_eco4 base/5_mend base/5_trim base/6_final base/final_gds"
 echo "rebuild check with REBUILD_BY=$rebuild_by"
 
 # (a) First build
@@ -93,12 +93,12 @@ if cmp -s "$sdc" "$scratch/spc_shift.sdc"; then
   echo "FAIL (c) the shift clock period was not found in constraints/spc_shift.sdc"
   failed=1
 fi
-build_and_expect c "base/4_cts base/5_route base/5_eco base/5_eco1 base/5_eco2 base/5_eco3 base/5_eco4 base/5_mend base/6_final base/final_gds"
+build_and_expect c "base/4_cts base/5_route base/5_eco base/5_eco1 base/5_eco2 base/5_eco3 base/5_eco4 base/5_mend base/5_trim base/6_final base/final_gds"
 
 # (d) An edit of the placement script, dated back to 2001
 echo 'set placement_note 1' >> "$tree/flow/place.tcl"
 touch -d '2001-01-01 00:00' "$tree/flow/place.tcl"
-build_and_expect d "base/3_place base/4_cts base/5_route base/5_eco base/5_eco1 base/5_eco2 base/5_eco3 base/5_eco4 base/5_mend base/6_final base/final_gds"
+build_and_expect d "base/3_place base/4_cts base/5_route base/5_eco base/5_eco1 base/5_eco2 base/5_eco3 base/5_eco4 base/5_mend base/5_trim base/6_final base/final_gds"
 
 # (e) A comment in the clock tree script. The stage reruns and writes the
 # same database, which starts nothing after it.
