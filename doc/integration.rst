@@ -307,7 +307,7 @@ Revision 1.1 is made in metal only on the base layers of run 025, in
 ``build/spc/base_eco`` and ``build/spc/short_eco``, and ``make handoff
 OUTLINE=base_eco`` writes its views. Only the base outline's layout of
 revision 1.1 is signed off; the shorter outline's base layers of revision
-1.1 are open (run 027).
+1.1 are open (runs 027 and 028).
 
 Spare cells
 -----------

@@ -41,3 +41,7 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 027_shorter_outline_mend,2026-12-21,4cb71fb,short,final without the mend (slack and electrical: FAIL on electrical),+0.031,0.000,+0.117,,,
 027_shorter_outline_mend,2026-12-21,5cce841,short,final after the mend (slack and electrical: FAIL on slack and electrical),-0.025,-0.036,+0.117,,,
 027_shorter_outline_mend,2026-12-21,f2eafd9,base_eco,final (full sign-off with --release: PASS),+0.222,0.000,+0.115,0,0,381925
+028_shorter_outline_trim,2026-12-22,6221c09,short,final after the trim stage (slack and electrical: FAIL on electrical),+0.024,0.000,+0.117,,,
+028_shorter_outline_trim,2026-12-22,53b4d54,short,trim try 3 not committed (slack and electrical: FAIL on electrical),+0.055,0.000,+0.117,,,
+028_shorter_outline_trim,2026-12-22,53b4d54,short,trim try 4 not committed (slack and electrical: FAIL on electrical),+0.044,0.000,+0.122,,,
+028_shorter_outline_trim,2026-12-22,53b4d54,short,trim try 5 not committed (slack and electrical: FAIL on electrical),+0.136,0.000,+0.118,,,

@@ -20,19 +20,20 @@ addresses and read-only writes, ID 0x53504302) and is made as a metal-only
 ECO on base layers that hold spare cells. The table gives the targets
 against the runs of that revision: run 025 built the base layers of both
 outlines from the RTL of release 1.0 and signed off the base outline's, run
-026 made the ECO on them, and run 027 built everything again from committed
+026 made the ECO on them, run 027 built everything again from committed
 files, confirmed the base outline's base layers and ECO with the same
-figures, and tried the shorter outline's base layers with a mend stage.
+figures, and tried the shorter outline's base layers with a mend stage, and
+run 028 added a trim stage after the mend.
 `runs/runs.csv` gives each run's commit. Timing and power figures of paths
 through the SRAMs rest on their typical-only model, derated as the
 constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Base layers: sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack -0.025 ns and 6 pins over the slew limit at ss (`--only slack,electrical`) | 025, 027 |
+| Base layers: sign-off verdict | SIGNOFF PASS | PASS | FAIL: 1 pin over the slew limit at ss, 0.502 ns (`--only slack,electrical`) | 025, 028 |
 | Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025 |
 | Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | not judged | 025 (check_final) |
-| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | -0.025 / +0.117 ns | 025, 027 |
+| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | +0.024 / +0.117 ns | 025, 028 |
 | Base layers: static drop, worst rail | <= 3% | 1.35% | not judged | 025 |
 | Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | not judged | 025 |
 | Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 (placement check) | 025 (check_final) |
@@ -76,16 +77,24 @@ gave the same base-layer checksum and the same ECO figures (run 027).
 Open:
 
 * The shorter outline: its base layers of the final plan do not pass
-  sign-off. In run 027 the route and repair rounds routed 27 detoured nets
-  again within their pins' box and closed, but sign-off found six pins over
-  the slew limit on nets of two or three pins led 1.6 to 1.7 mm round the
-  west column. The mend stage routed ten such nets again within their box;
-  the new wires left an RT read path 25 ps short at ss and six pins over the
-  slew limit, and a repair round after the mend, tried and taken out again,
-  left the slow corner 2.56 ns short. `make gds OUTLINE=short` builds the
-  mended layout, which fails sign-off. Its ECO is open too, and
-  `eco/base_layers.sha256` still holds the checksum of an
-  earlier build, on which `make base-layers-check` fails.
+  sign-off. In run 027 the mend stage routed ten long nets of two or three
+  pins again within their pins' box, and the new wires left an RT read path
+  25 ps short at ss and six pins over the slew limit. Run 028 found the cause
+  in the repair rounds before it: the read-data row south of RT is full, so
+  the legalizer put a repair buffer of that path 258 um west of its driver,
+  away from its load, and later rounds buffered the detour that this made;
+  at the route stage 54 chains of buffers already ran over 1.5 times their
+  ends' distance plus 200 um (none in the base outline). The trim stage
+  after the mend (resizing in place, one buffer on a long net whose driver
+  cannot grow, sizing alone for timing) brings setup to +0.024 ns and the
+  slew misses to one pin, `load_slew20013/A` at 0.502 ns against 0.5, on a
+  1,000 um net from the largest inverter. Four further forms of the stage
+  were tried (run 028): none closed that pin, two left more and one did not
+  close its route. A fix needs room beside RT's read face or fewer repair
+  buffers in that row, in the floorplan, which reruns both outlines.
+  `make gds OUTLINE=short` builds the trimmed layout, which fails sign-off.
+  Its ECO is open too, and `eco/base_layers.sha256` still holds the
+  checksum of an earlier build, on which `make base-layers-check` fails.
 * Contacts of 13 rerouted nets of the base outline's ECO land 15 to 105 nm
   from their base-layer places, or are gone where a net lost its last load;
   they are listed as exceptions of the held-layer comparison, whose li1
