@@ -15,12 +15,11 @@
 # the slow corner is over 0.44 ns (the limit less 12%) takes the smallest
 # size of its kind that at least doubles its drive, or the largest there
 # is, or the largest below that which keeps it within 20 um; a long net of
-# two or three pins whose driver cannot grow gets one buffer at the middle
-# of its route.
-# Timing is then repaired by sizing alone, to a setup margin
-# of 0.08 ns. The changed cells are legalized, their nets routed again and
-# the route closed, for up to three passes. A layout whose mend routed
-# nothing passes through unchanged, byte for byte.
+# two or three pins whose driver cannot grow gets one buffer on its route.
+# Timing is then repaired by sizing alone, to a setup margin of 0.08 ns.
+# The changed cells are legalized, their nets routed again and the route
+# closed, for up to three passes. A layout whose mend routed nothing passes
+# through unchanged, byte for byte.
 
 set flow_dir [file dirname [info script]]
 set run_dir  $::env(RUN_DIR)
@@ -196,9 +195,10 @@ proc mend_slew_drivers {pins} {
     if {$inst eq "NULL"} { continue }
     set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
     set db_net [[ord::get_db_block] findNet [get_full_name $net]]
-    if {![$inst isDoNotTouch] && [resize_in_place $name [larger_masters [[$inst getMaster] getName]]]} {
+    set larger [larger_masters [[$inst getMaster] getName]]
+    if {![$inst isDoNotTouch] && [resize_in_place $name $larger]} {
       incr changed
-    } elseif {[split_net $db_net]} {
+    } elseif {[split_net $db_net [expr {[llength $larger] == 0}]]} {
       incr changed
     }
   }
@@ -211,14 +211,20 @@ proc mend_slew_drivers {pins} {
 # macros have not. The middle is the point of the wire whose distances to
 # the driver and to the farthest load are nearest equal. A buffer that the
 # placer keeps more than 20 um from there, or for which it moves another
-# cell further, is taken out again with those moves. Tries that searched
-# further along the route, or split the nets that a split had made, put
-# buffers on detours (one at the die's edge, whose new part then ran
-# 1,976 um for 728 of half perimeter), and their closing rounds routed up
-# to 65 nets again from the global route, which led new ones round the
-# macros (run 028).
+# cell further, is taken out again with those moves. Where the driver is
+# already the largest of its kind, up to 40 points of the route within
+# 100 um of the pins' box are tried from the middle outwards, at least
+# 20 um apart and while the longer part is at most 90% of the two, with a
+# buffer of drive 16 for a part over 60%: net1195 of the shorter outline
+# runs 1,000 um from an inv_16 in the west strip along the full row south
+# of RT, and its load read 0.502 ns at sign-off until a buffer at the
+# strip's south-west corner took it (run 028). Tries that searched so for
+# every net, or split the nets that a split had made, put buffers on
+# detours (one at the die's edge, whose new part ran 1,976 um for 728 of
+# half perimeter), and their closing rounds routed up to 65 nets again from
+# the global route, which led new ones round the macros.
 set split_count 0
-proc split_net {net} {
+proc split_net {net search} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
@@ -234,6 +240,9 @@ proc split_net {net} {
   }
   if {$driver eq "" || [llength $loads] == 0} { return 0 }
   lassign $driver dx dy
+  lassign [pin_box $net] bx1 by1 bx2 by2
+  set reach [expr {100 * $dbu}]
+  set points {}
   set best ""
   set best_gap 1e18
   set shapes [odb::dbWireShapeItr]
@@ -250,9 +259,39 @@ proc split_net {net} {
     }
     set gap [expr {abs(abs($x - $dx) + abs($y - $dy) - $to_load)}]
     if {$gap < $best_gap} { set best_gap $gap; set best [list $x $y] }
+    set to_driver [expr {abs($x - $dx) + abs($y - $dy)}]
+    set share [expr {double(max($to_driver, $to_load)) / max(1, $to_driver + $to_load)}]
+    if {$share <= 0.9 && $x >= $bx1 - $reach && $x <= $bx2 + $reach && $y >= $by1 - $reach && $y <= $by2 + $reach} {
+      lappend points [list $share $x $y]
+    }
   }
   if {$best eq ""} { return 0 }
-  lassign $best x y
+  if {!$search} {
+    lassign $best x y
+    return [buffer_at $net sky130_fd_sc_hd__buf_8 $x $y]
+  }
+  set tried {}
+  foreach point [lsort -real -index 0 $points] {
+    lassign $point share x y
+    set near 0
+    foreach other $tried {
+      lassign $other ox oy
+      if {abs($x - $ox) + abs($y - $oy) < 20 * $dbu} { set near 1; break }
+    }
+    if {$near} { continue }
+    lappend tried [list $x $y]
+    if {[llength $tried] > 40} { break }
+    if {[buffer_at $net [expr {$share > 0.6 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}] $x $y]} {
+      return 1
+    }
+  }
+  puts "trim: [$net getName] not split, since no buffer stays within $::move_limit um of its route"
+  return 0
+}
+
+proc buffer_at {net cell x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set name [$net getName]
   set before [places]
   set load_pins {}
@@ -262,7 +301,7 @@ proc split_net {net} {
       lappend load_pins [get_pins [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $pin_name]]
     }
   }
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load_pins \
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name trim_buffer -net_name trim_net]
   set inst [$block findInst [get_full_name $buffer]]
@@ -277,8 +316,8 @@ proc split_net {net} {
     return 0
   }
   incr ::split_count
-  puts [format "trim: %s split by %s at %.1f %.1f, farthest move %.1f um" $name [$inst getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $moved]
+  puts [format "trim: %s split by %s (%s) at %.1f %.1f, farthest move %.1f um" $name [$inst getName] \
+    $cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $moved]
   return 1
 }
 
