@@ -165,13 +165,12 @@ F9    A stage fails on one route         serious   Closing rounds: antenna repai
                                                    route likewise, up to four            three rounds
 F10   Repair after the mend pushes its   serious   A trim stage after the mend adds no   Run 028: trim log and
       buffers up to 250 um along the               repair buffers: drivers of pins over  sign-off of the shorter
-      full rows beside the macros, and             0.44 ns are resized where the placer  outline's base layers;
-      the flow's extraction reads the              keeps every cell within 20 um, a      open: one pin 2 ps over
-      RT read path 70 ps and the slews             long net of two or three pins whose   the slew limit
+      full rows beside the macros, and             0.44 ns are resized where the placer  outline's base layers
+      the flow's extraction reads the              keeps every cell within 20 um, a      (``slack`` and
+      RT read path 70 ps and the slews             long net of two or three pins whose   ``electrical`` pass)
       up to 12% better than sign-off               driver cannot grow gets one buffer
-                                                   at the middle of its route, and
-                                                   timing is repaired by sizing alone
-                                                   to 0.08 ns
+                                                   on its route, and timing is repaired
+                                                   by sizing alone to 0.08 ns
 ====  =================================  ========  ====================================  ==========================
 
 Review of Revision 1.1

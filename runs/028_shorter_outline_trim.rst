@@ -8,8 +8,8 @@ Run
 ===
 
 The shorter outline's base layers were taken on from the mend stage of run
-027 (``5_mend``, unchanged) through a new stage, ``5_trim`` (commit 6221c09,
-``flow/trim.tcl``), with 8 threads, and judged by ``signoff run signoff/spc_short.toml
+027 (``5_mend``, unchanged) through a new stage, ``5_trim`` (commits 6221c09
+and 2099729, ``flow/trim.tcl``), with 8 threads, and judged by ``signoff run signoff/spc_short.toml
 --only slack,electrical``. The base outline's mend passes its database on
 unchanged, so its trim does the same: its final DEF was built again and kept
 the checksum of runs 025 and 027
@@ -50,8 +50,9 @@ Tries
 =====
 
 Each try ran the stage from the same mended database; the figures are from
-``--only slack,electrical``. Tries 3 to 5 were changes of ``flow/trim.tcl``
-that were not committed; try 2 is the committed stage.
+``--only slack,electrical``. Tries 3 to 6 were changes of ``flow/trim.tcl``
+that were not committed; try 2 is the stage of commit 6221c09 and try 7
+that of commit 2099729, whose comments were reworded after the run.
 
 ===  ====================================  ==============  ============================
 Try  Stage as tried                        Setup, ss (ns)  Pins over the slew limit
@@ -77,31 +78,43 @@ Try  Stage as tried                        Setup, ss (ns)  Pins over the slew li
      cannot grow                                           closing rounds routed 14,
                                                            34 and 57 nets again, 71
                                                            violations left
+7    As 2, and where the driver is the     +0.054          none
+     largest of its kind, try 4's search
+     within 100 um of the pins' box
 ===  ====================================  ==============  ============================
 
 Try 4 split ``net1195``, the net of ``load_slew20013/A``, at the south-west
 corner of the west strip, where the rows have room, but its other splits
 and the closing rounds that followed led new nets round the macros. Each
 split or reroute in this outline may be led round a macro again by the
-global router, and the flow's extraction reads those slews up to 12% low,
-so a stage of this kind closes only what it can change without new routes.
+global router, and the flow's extraction reads those slews up to 12% low.
+Try 7 keeps try 2's rule for every net and searches along the route only
+where the driver can grow no further; that took ``net1195`` and
+``net17899``.
 
 Result
 ======
 
-The committed stage (try 2) was run again at commit 6221c09 and gave the
-same final DEF as try 2
-(``f0bfec697be7a98adb7d0041c61a6582d6eabd9517d626ca9d294f7721ee8acc``).
+Try 2 (commit 6221c09) was run a second time from its committed file and
+gave the same final DEF
+(``f0bfec697be7a98adb7d0041c61a6582d6eabd9517d626ca9d294f7721ee8acc``):
+setup +0.024 ns and one pin over the slew limit, ``load_slew20013/A`` at
+0.502 ns, the load of ``net1195`` (1,000 um from an ``inv_16``, 731 um of
+it on met1 along the full row south of RT).
+
+Try 7 (commit 2099729) gave final DEF
+``bf4d9173f396dce9e9f48bcf8fa77f780440c1f59d50030b4511e48ef89fdbc6``, which
+passed ``slack`` and ``electrical``:
 
 =========================================  ================  ================
 Figure (shorter outline)                   After the mend    After the trim
-                                           (run 027)         (run 028)
+                                           (run 027)         (run 028, try 7)
 =========================================  ================  ================
-Setup slack, func ss (ns)                  -0.025            +0.024
+Setup slack, func ss (ns)                  -0.025            +0.054
 Hold slack, func ff (ns)                   +0.117            +0.117
-Pins over the slew limit at ss             6                 1
-Worst slew at ss (ns, limit 0.5)           0.568             0.502
-Cells resized / buffers added by the trim                    22 / 3
+Pins over the slew limit at ss             6                 0
+Worst slew at ss (ns, limit 0.5)           0.568             0.407
+Cells resized / buffers added by the trim                    22 / 5
 =========================================  ================  ================
 
 The trim's three passes, by the flow's own extraction (``5_trim_timing.rpt``):
@@ -110,25 +123,19 @@ The trim's three passes, by the flow's own extraction (``5_trim_timing.rpt``):
 Pass      Setup (ns)  Hold (ns)  Pins over 0.44 ns (flow)
 ========  ==========  =========  ========================
 Mend      0.045       0.108      42
-1         0.077       0.108      20
-2         0.099       0.108      17
-3         0.099       0.108      15
+1         0.116       0.108      21
+2         0.125       0.108      11
+3         0.128       0.108      13
 ========  ==========  =========  ========================
-
-The one pin left is the load of ``net1195``: 1,000 um from an ``inv_16`` in
-the west strip (the largest inverter; the first pass took it from
-``inv_12``) along the full read-data row south of RT to the row's east end,
-731 um of it on met1. The middle of that route lies in the full row, where a
-buffer would move its neighbours 94 um.
 
 Open
 ====
 
-The shorter outline's base layers still fail sign-off (``electrical``, one
-pin 1.9 ps over at ss), so its whole sign-off run, the checksum in
-``eco/base_layers.sha256``, its ECO and the ECO's sign-off runs remain open.
-The cause lies in the floorplan: the read-data row south of RT, the only row
-in that channel, is full before the first repair round. Room there, such as
-a second row on RT's read face in the shorter outline, or fewer buffers in
-that row from the route stage, would need both outlines to be built again
-from the floorplan, which this run did not do.
+This record holds the ``--only slack,electrical`` judgement of the trimmed
+layout. Its whole ``signoff run`` with ``--record``, the checksum of its
+final DEF in ``eco/base_layers.sha256``, the shorter outline's ECO and that
+ECO's sign-off runs are not part of it. The read-data row south of RT stays
+full, which the trim works round rather than mends: room there, such as a
+second row on RT's read face in the shorter outline, would need both
+outlines to be built again from the floorplan.
+
