@@ -128,14 +128,36 @@ Mend      0.045       0.108      42
 3         0.128       0.108      13
 ========  ==========  =========  ========================
 
+Whole sign-off
+==============
+
+``signoff run signoff/spc_short.toml --record`` on that layout gave SIGNOFF
+PASS (30 checks passed; ``rebuilt``, ``levels``, ``faults`` and ``record``
+not applicable in a recording run), and wrote its figures to
+``runs/signoff.csv``. Its checksum replaces the old one in
+``eco/base_layers.sha256``.
+
+==============================  =================
+Figure                          Shorter outline
+==============================  =================
+Verdict                         PASS
+Die area (um2), goal            2,939,468 of
+                                2,941,711
+Setup slack, func ss (ns)       +0.054
+Hold slack, func ff (ns)        +0.117
+Static drop, vccd1 / vssd1 (%)  1.48 / 1.50
+Power (mW)                      133.02
+Wire length (um)                1,767,100
+DRC / LVS / antennas            0 / clean / 0
+Clock pin slew at tt (ps)       106
+==============================  =================
+
 Open
 ====
 
-This record holds the ``--only slack,electrical`` judgement of the trimmed
-layout. Its whole ``signoff run`` with ``--record``, the checksum of its
-final DEF in ``eco/base_layers.sha256``, the shorter outline's ECO and that
-ECO's sign-off runs are not part of it. The read-data row south of RT stays
-full, which the trim works round rather than mends: room there, such as a
-second row on RT's read face in the shorter outline, would need both
-outlines to be built again from the floorplan.
-
+The project's final-layout checks of this layout (floorplan and spares,
+utilization with spares and ties, scan shift, SRAM hold) were not run, nor
+the shorter outline's ECO and that ECO's sign-off runs. The read-data row
+south of RT stays full, which the trim works round rather than mends: room
+there, such as a second row on RT's read face in the shorter outline, would
+need both outlines to be built again from the floorplan.

@@ -30,12 +30,12 @@ constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Base layers: sign-off verdict | SIGNOFF PASS | PASS | slack and electrical pass (`--only slack,electrical`); whole run not done | 025, 028 |
-| Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025 |
-| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | not judged | 025 (check_final) |
+| Base layers: sign-off verdict | SIGNOFF PASS | PASS | PASS | 025, 028 |
+| Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025, 028 |
+| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | not judged (final-layout checks not run) | 025 (check_final) |
 | Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | +0.054 / +0.117 ns | 025, 028 |
-| Base layers: static drop, worst rail | <= 3% | 1.35% | not judged | 025 |
-| Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | not judged | 025 |
+| Base layers: static drop, worst rail | <= 3% | 1.35% | 1.50% | 025, 028 |
+| Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | 0 / clean / 0 | 025, 028 |
 | Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 (placement check) | 025 (check_final) |
 | ECO: sign-off verdict | SIGNOFF PASS | PASS (also with `--release`) | not run | 026, 027 |
 | ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | not run | 026, 027 |
@@ -76,24 +76,21 @@ gave the same base-layer checksum and the same ECO figures (run 027).
 
 Open:
 
-* The shorter outline: its base layers are not yet signed off by a whole
-  run. In run 027 the mend stage routed ten long nets of two or three pins
-  again within their pins' box, and the new wires left an RT read path
-  25 ps short at ss and six pins over the slew limit. Run 028 found the
-  cause in the repair rounds before it: the read-data row south of RT is
-  full, so the legalizer put a repair buffer of that path 258 um west of its
-  driver, away from its load, and later rounds buffered the detour that this
-  made; at the route stage 54 chains of buffers already ran over 1.5 times
-  their ends' distance plus 200 um (none in the base outline). The trim
-  stage after the mend (resizing in place, one buffer on a long net whose
-  driver cannot grow, sizing alone for timing) took the layout to setup
-  +0.054 ns at ss with no pin over a limit, and `--only slack,electrical`
-  passes (final DEF bf4d9173). Its whole sign-off run with `--record`, its
-  checksum in `eco/base_layers.sha256` (which still holds that of an
-  earlier build, so `make base-layers-check` fails), its ECO and the ECO's
-  sign-off runs are open. The full row south of RT is worked round, not
-  mended: room there would need both outlines built again from the
-  floorplan.
+* The shorter outline's ECO. Its base layers now pass a whole sign-off run
+  (run 028, SIGNOFF PASS, 30 checks, recorded in `runs/signoff.csv`, final
+  DEF bf4d9173 in `eco/base_layers.sha256`). In run 027 the mend stage left
+  an RT read path 25 ps short at ss and six pins over the slew limit. Run
+  028 found the cause in the repair rounds before it: the read-data row
+  south of RT is full, so the legalizer put a repair buffer of that path
+  258 um west of its driver, away from its load, and later rounds buffered
+  the detour that this made; at the route stage 54 chains of buffers
+  already ran over 1.5 times their ends' distance plus 200 um (none in the
+  base outline). The trim stage after the mend (resizing in place, one
+  buffer on a long net whose driver cannot grow, sizing alone for timing)
+  took the layout to setup +0.054 ns at ss with no pin over a limit. The
+  full row is worked round, not mended. The project's final-layout checks
+  (utilization with spares and ties among them), the shorter outline's ECO
+  and its sign-off runs are not done.
 * Contacts of 13 rerouted nets of the base outline's ECO land 15 to 105 nm
   from their base-layer places, or are gone where a net lost its last load;
   they are listed as exceptions of the held-layer comparison, whose li1
