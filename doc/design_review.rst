@@ -39,10 +39,10 @@ R3    A dim first pass and a bright      serious   The stored line is always shi
       never cleared                                H, cleared for every line of its bin
 R4    The first group after a core       serious   The first header after a core reset   ``core_reset``
       reset was discarded                          starts a group at pass 0
-R5    An early header makes two read     serious   A broken line stops its schedule and  ``errors`` d
-      schedules share the read ports               writes nothing, the next line keeps
-      and rotators                                 its own schedule, the bin is flagged
-                                                   incomplete
+R5    An early header makes two read     serious   A broken line stops its schedule and  ``errors``; ``requests``
+      schedules share the read ports               writes nothing, the next line keeps   (table reads timed after
+      and rotators                                 its own schedule, the bin is flagged  final passes broken after
+                                                   incomplete                            232 to 234 pixel beats)
 R6    A control-port reset zeroes the    serious   Line record captured at the header,   ``axi_reset``, ``enable``
       motion terms of a line in flight             enable sampled at the group's first   ed
                                                    header, lines of such a group

@@ -328,6 +328,17 @@ module spc_tb;
       last_write_accept = cycle + 1;
   end
 
+  // Read acceptance and response cycles, for the time of a table read
+  longint last_read_accept   = -1;
+  longint last_read_response = -1;
+
+  always @(posedge aclk_sample) begin
+    if (s_axi_arvalid && s_axi_arready === 1'b1)
+      last_read_accept = cycle + 1;
+    if (s_axi_rvalid === 1'b1 && s_axi_rready)
+      last_read_response = cycle + 1;
+  end
+
   // Control-port cycles from presenting a write to its acceptance on an idle
   // slave, measured with a write that changes nothing.
   task automatic calibrate_write(input logic [11:0] address, input logic [31:0] data);
@@ -1235,6 +1246,147 @@ module spc_tb;
       fail($sformatf("%s: merged line %0d equals the reference line, so the change had no effect", label, line));
   endtask
 
+  // ==========================================================================
+  // Requests: final passes broken around the schedule start
+  // ==========================================================================
+  // Pass 15 of bins 0x050 to 0x052 ends after 232, 233 and 234 pixel beats
+  // and is followed by idle cycles, so the gap falls just before, at and just
+  // after the beat that starts the read schedule. None of these lines may
+  // send a merged line or change the exponents, and none may keep a read
+  // schedule running past the fault. A schedule shows at the control port
+  // only through the prefetch, which reads the table once every eight pairs
+  // and holds a table read back by a cycle, so table reads are timed through
+  // the window in which the schedule would run. Pass 15 of bin 0x053 is
+  // complete and timed the same way; it must meet a prefetch, or the window
+  // proves nothing.
+  localparam int LATENCY_BOUND = 274;
+  localparam int TRIAL_SPAN    = 600;
+  localparam int SWEEP_FIRST   = 236;
+  localparam int SWEEP_LAST    = 480;
+
+  task automatic timed_table_read(input int word, input string label, output int read_cycles);
+    axi.read_expect(table_address(word), table_pattern(word, 7), ALL_BITS, OKAY, label);
+    read_cycles = int'(last_read_response - last_read_accept);
+  endtask
+
+  // Pauses of 0 to 3 control-port cycles in turn move the requests through
+  // every phase of the prefetch.
+  task automatic table_read_sweep(input  longint first,
+                                  input  longint last,
+                                  input  int     idle_cycles,
+                                  input  string  label,
+                                  output int     reads,
+                                  output int     slow_reads);
+    int read_cycles;
+    reads = 0;
+    slow_reads = 0;
+    if (cycle > first) begin
+      fail($sformatf("%s: table reads due at cycle %0d started late, at cycle %0d", label, first, cycle));
+      return;
+    end
+    wait_until(first);
+    while (cycle < last) begin
+      timed_table_read(reads % 32, label, read_cycles);
+      if (read_cycles != idle_cycles)
+        slow_reads++;
+      wait_cycles(2 * (reads % 4));
+      reads++;
+    end
+  endtask
+
+  task automatic broken_final_passes();
+    int          broken_beats [3] = '{232, 233, 234};
+    int          headers [4];
+    int          idle_cycles;
+    int          read_cycles;
+    int          reads;
+    int          slow_reads;
+    int          lines_before;
+    longint      start;
+    longint      first_beat;
+    logic [31:0] exponents;
+    logic [31:0] expected_exponents;
+    string       label;
+
+    // Table read time on an idle block
+    idle_cycles = -1;
+    for (int pause = 0; pause < 8; pause++) begin
+      wait_cycles(pause);
+      timed_table_read(pause, "table read on an idle block", read_cycles);
+      if (idle_cycles < 0)
+        idle_cycles = read_cycles;
+      else if (read_cycles != idle_cycles)
+        fail($sformatf("table read on an idle block: %0d cycles after a pause of %0d, %0d before",
+                       read_cycles, pause, idle_cycles));
+    end
+
+    write_reg(ADDR_STATUS, ALL_BITS);
+    lines_before = monitor.lines;
+
+    // Passes 0 to 14 back to back, then each final pass alone. Every final
+    // header sits an even number of cycles after the first, so all four
+    // lines meet the control-port clock in the same phase.
+    stim_clear();
+    for (int pass = 0; pass < PASSES - 1; pass++) begin
+      for (int bin = 0; bin < 4; bin++) begin
+        stim_header(12'h050 + 12'(bin), 32'h0);
+        stim_pixels(BEATS, TEST_PIXEL);
+      end
+    end
+    for (int bin = 0; bin < 4; bin++) begin
+      headers[bin] = stimulus_count;
+      stim_header(12'h050 + 12'(bin), 32'h0);
+      stim_pixels(bin < 3 ? broken_beats[bin] : BEATS, TEST_PIXEL);
+      stim_idle(headers[bin] + TRIAL_SPAN - stimulus_count);
+    end
+
+    start = cycle + 16;
+    if (start[0] == 1'b1)
+      start++;
+    stream_go(start);
+
+    // The header at stream index h is in the input register in cycle
+    // start + h + 1, and the first pixel beat in the next cycle.
+    first_beat = start + headers[0] + 2;
+
+    // Exponents once pass 14 of every bin has begun to merge
+    wait_until(first_beat + 60);
+    axi.read_value(ADDR_EXPONENTS, expected_exponents, "EXPONENTS after pass 14");
+
+    // Trials
+    for (int bin = 0; bin < 4; bin++) begin
+      first_beat = start + headers[bin] + 2;
+      if (bin < 3)
+        label = $sformatf("pass 15 of bin 0x%03h broken after %0d pixel beats", 12'h050 + 12'(bin), broken_beats[bin]);
+      else
+        label = "complete pass 15 of bin 0x053 after the broken ones";
+      table_read_sweep(first_beat + SWEEP_FIRST, first_beat + SWEEP_LAST, idle_cycles, label, reads, slow_reads);
+      $display("%s: %0d of %0d table reads took longer than %0d cycles", label, slow_reads, reads, idle_cycles);
+      wait_until(first_beat + LATENCY_BOUND + BEATS);
+
+      if (bin < 3) begin
+        if (slow_reads != 0)
+          fail($sformatf("%s: %0d table reads took longer than the %0d cycles of an idle block, so a read schedule ran after the fault",
+                         label, slow_reads, idle_cycles));
+        expect_lines(lines_before, label);
+        expect_masked(ADDR_STATUS, STATUS_BROKEN, STATUS_STICKY, label);
+        write_reg(ADDR_STATUS, ALL_BITS);
+      end else begin
+        if (slow_reads == 0)
+          fail($sformatf("%s: no table read met a prefetch, so the reads cannot show a read schedule", label));
+        expect_lines(lines_before + 1, label);
+        expect_same(lines_before, 1, label);
+        if (monitor.lines > lines_before && monitor.captured_header[lines_before][11:0] !== 12'h053)
+          fail($sformatf("%s: merged line header %016h", label, monitor.captured_header[lines_before]));
+        expect_masked(ADDR_STATUS, 32'h0, STATUS_STICKY, label);
+        expected_exponents[15:12] = monitor.captured_header[0][15:12];
+      end
+      axi.read_value(ADDR_EXPONENTS, exponents, label);
+      if (exponents !== expected_exponents)
+        fail($sformatf("%s: EXPONENTS %08h, expected %08h", label, exponents, expected_exponents));
+    end
+  endtask
+
   task automatic test_requests();
     longint start;
     int     final_header;
@@ -1313,6 +1465,11 @@ module spc_tb;
     expect_same(7, 1, "table rewritten during a group");
     expect_reg(ADDR_LINES_OUT, 32'd8, "LINES_OUT after the request groups");
 
+    // Final passes broken around the schedule start
+    $display("TEST R5 table reads after final passes broken at pixel beats 232, 233 and 234");
+    broken_final_passes();
+    expect_reg(ADDR_LINES_OUT, 32'd9, "LINES_OUT after the broken final passes");
+
     // Write and read presented together
     $display("TEST table write and read in one cycle");
     same_cycle_write_read(table_address(40), 32'h1618_0339, "TABLE[40]");
@@ -1372,7 +1529,7 @@ module spc_tb;
     wait_cycles(32);
     expect_reg(ADDR_LINES_IN, 32'd1, "LINES_IN after a header in the cycle the core reset ends");
     expect_masked(ADDR_STATUS, STATUS_STRAY, STATUS_STICKY, "STATUS after a header in the cycle the core reset ends");
-    expect_lines(8, "after the request checks");
+    expect_lines(9, "after the request checks");
   endtask
 
   // ==========================================================================
