@@ -4,8 +4,8 @@
 # ============================================================================
 """Count the routed wires through the gaps and channels between macros.
 
-A passage is a gap of the west macro column, crossed by wires running west to
-east, or a vertical strip or channel beside a macro column, crossed by wires
+A passage is a gap of the west macro column or the gap above the centre
+column, crossed by wires running west to east, or a vertical strip or channel beside a macro column, crossed by wires
 running south to north. Cut lines stand every 10 um along each passage, and
 each passage reports its fullest one against the tracks that cross it there.
 """
@@ -124,6 +124,8 @@ def main():
                                  zip(gap_edges[0::2], gap_edges[1::2])):
         passages.append((name, across, across_tracks, ("met1", "met3"), low, high,
                          list(range(west + step // 2, west + width, step))))
+    passages.append(("above PI2", across, across_tracks, ("met1", "met3"), pair[1] + height, core[3],
+                     list(range(centre + step // 2, centre + width, step))))
     corridor = (pair[0] + height, pair[1])
     for name, low, high, spans in [
             ("west strip", core[0], west, [(core[1], core[3])]),
