@@ -113,8 +113,8 @@ Review of the Implementation
 ============================
 
 The cases below were found in the landed project after run 019 (F1 to F7)
-and in the builds of the base layers of revision 1.1 (F8 to F10). Each is
-shown by the run or test in the last column.
+and in the builds of the base layers of revision 1.1 (F8 to F12). Each is
+shown by the run or test in the last column. F11 and F12 are not fixed.
 
 ====  =================================  ========  ====================================  ==========================
 Case  Failing case                       Severity  Fix                                   Covered by
@@ -171,6 +171,20 @@ F10   Repair after the mend pushes its   serious   A trim stage after the mend a
       up to 12% better than sign-off               driver cannot grow gets one buffer
                                                    on its route, and timing is repaired
                                                    by sizing alone to 0.08 ns
+F11   The shorter outline's base layers  serious   Not fixed. The cell area must come    Run 029: final-layout
+      stand at 49.71% of the free area             down by about 5,900 um2 in a rebuild  check (``make check_final
+      with spares and ties, over the               of the shorter outline; the sign-off  OUTLINE=short``), area by
+      49% ceiling: its slew repair left            command sets no limit on this figure  cell type
+      987 buffers (312 in the base) and
+      its cells are sized 6,969 um2
+      larger
+F12   The revision 1.1 ECO does not      serious   Not fixed. The shorter outline's      Run 029: ECO route and
+      route in the shorter outline: its            base layers must leave routing for    eleven trials, the five
+      wires between register groups                those wires, such as spare wires      wires alone; passage
+      find too few free tracks at the              routed in the base layers from a      counts
+      west channel's south mouth and               spare buffer to a diode beside the    (``scripts/gap_wires.py``)
+      the corner above it, and routed              far cluster
+      alone still short each other
 ====  =================================  ========  ====================================  ==========================
 
 Review of Revision 1.1

@@ -156,18 +156,18 @@ These are 0.55 ns (slow), 0.31 ns (typical) and 0.20 ns (fast) later at the
 layers of revision 1.1 carry the spare cells and a clock tree built again
 round them. The ECO of revision 1.1 routes no clock net again.
 
-The insertion delays of the shorter outline's release 1.0 layout are given
-below in the same form (run 021); its base layers of revision 1.1 are not
-signed off.
+The insertion delays of the shorter outline's base layers of revision 1.1
+(``build/spc/short``, signed off in run 028) are given below in the same
+form (run 029). Its ECO layout is not made (run 029).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,703  3.067 / 3.129 / 3.420   1.726 / 1.759 / 1.910   1.148 / 1.169 / 1.255
-``clk``, clock gates              19     1.328 / 2.275 / 2.619   0.764 / 1.285 / 1.476   0.511 / 0.849 / 0.972
-``clk``, SRAM clock pins          14     3.164 / 3.302 / 3.465   1.792 / 1.861 / 1.935   1.192 / 1.225 / 1.269
-``s_axi_aclk``, registers         1,152  3.120 / 3.148 / 3.171   1.724 / 1.745 / 1.755   1.145 / 1.162 / 1.171
-Skew, mean register arrival              +0.019                  -0.014                  -0.007
+``clk``, registers                4,703  3.103 / 3.153 / 3.562   1.737 / 1.770 / 2.030   1.136 / 1.179 / 1.326
+``clk``, clock gates              19     1.381 / 2.262 / 2.612   0.788 / 1.272 / 1.463   0.527 / 0.844 / 0.966
+``clk``, SRAM clock pins          14     3.096 / 3.281 / 3.552   1.765 / 1.861 / 2.017   1.177 / 1.225 / 1.313
+``s_axi_aclk``, registers         1,152  3.118 / 3.227 / 3.413   1.738 / 1.797 / 1.899   1.153 / 1.191 / 1.253
+Skew, mean register arrival              +0.074                  +0.026                  +0.012
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
@@ -306,8 +306,12 @@ Software that probes the map by reading unmapped words must expect SLVERR.
 Revision 1.1 is made in metal only on the base layers of run 025, in
 ``build/spc/base_eco`` and ``build/spc/short_eco``, and ``make handoff
 OUTLINE=base_eco`` writes its views. Only the base outline's layout of
-revision 1.1 is signed off; the shorter outline's base layers of revision
-1.1 are open (runs 027 and 028).
+revision 1.1 is signed off. The shorter outline's base layers pass sign-off
+(run 028) but stand 0.71 points over their utilization band, and its ECO
+does not route, since its wires between the control port's register groups
+find too few free tracks at the west channel's south mouth and at the corner
+above it (run 029). The shorter outline therefore has no layout of revision
+1.1 yet.
 
 Spare cells
 -----------
@@ -329,8 +333,8 @@ and row) or ``spare_p0`` to ``spare_p4``, cells ``CLUSTER_KIND_N``, tie net
 Item                         Base           Shorter
 ===========================  =============  =============
 Spares in the base layers    324            324
-Used by revision 1.1         45             not made
-Free after revision 1.1      279            not made
+Used by revision 1.1         45             no layout
+Free after revision 1.1      279            no layout
 ===========================  =============  =============
 
 In the base outline the patch's 35 gates took 12 ``inv_2``, 10 ``nand2_2``,
@@ -377,14 +381,13 @@ each rail, with feed points only at the west and east ends of every strap
 and each SRAM counted at 6 mW. That 3% is the block's share of the chip's
 drop budget, since the chip grid's own drop adds to it. The drops reached are
 given below: for the base outline its revision 1.1 layout (runs 026 and 027),
-for the shorter outline its release 1.0 layout (run 021), since its base
-layers of revision 1.1 are not signed off.
+for the shorter outline its base layers of revision 1.1 (run 028).
 
 =========================  ==============  ==============
 Rail                       Base            Shorter
 =========================  ==============  ==============
-``vccd1``                  1.27%           1.96%
-``vssd1``                  1.35%           2.00%
+``vccd1``                  1.27%           1.48%
+``vssd1``                  1.35%           1.50%
 =========================  ==============  ==============
 
 Signals use met1 to met4 only. met5 above the block carries nothing but the

@@ -47,3 +47,6 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 028_shorter_outline_trim,2026-12-22,53b4d54,short,trim try 5 not committed (slack and electrical: FAIL on electrical),+0.136,0.000,+0.118,,,
 028_shorter_outline_trim,2026-12-22,2099729,short,final after the trim stage (slack and electrical: PASS),+0.054,0.000,+0.117,,,
 028_shorter_outline_trim,2026-12-22,53da2f3,short,final (full sign-off with --record: PASS),+0.054,0.000,+0.117,0,0,399851
+029_shorter_outline_eco_blocked,2026-12-22,102ff11,short,ECO route of the 1.1 patch (6 opens after 4 closing rounds; not judged),,,,,,
+029_shorter_outline_eco_blocked,2026-12-22,102ff11,short,base layers final-layout check (utilization 49.71% of the free area with taps: FAIL),,,,,,
+029_shorter_outline_eco_blocked,2026-12-22,102ff11,base,ECO layout with the revised bench (full sign-off with --record: PASS),+0.222,0.000,+0.115,0,0,381930

@@ -22,8 +22,10 @@ against the runs of that revision: run 025 built the base layers of both
 outlines from the RTL of release 1.0 and signed off the base outline's, run
 026 made the ECO on them, run 027 built everything again from committed
 files, confirmed the base outline's base layers and ECO with the same
-figures, and tried the shorter outline's base layers with a mend stage, and
-run 028 added a trim stage after the mend.
+figures, and tried the shorter outline's base layers with a mend stage, run
+028 added a trim stage after the mend, and run 029 judged the shorter
+outline's base layers by the project's final-layout checks, tried its ECO
+and signed off the base outline's ECO layout again with a revised testbench.
 `runs/runs.csv` gives each run's commit. Timing and power figures of paths
 through the SRAMs rest on their typical-only model, derated as the
 constraints say, and are estimates.
@@ -32,18 +34,19 @@ constraints say, and are estimates.
 |---|---|---|---|---|
 | Base layers: sign-off verdict | SIGNOFF PASS | PASS | PASS | 025, 028 |
 | Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025, 028 |
-| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | not judged (final-layout checks not run) | 025 (check_final) |
+| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | 49.71% (fails) | 025, 029 (check_final) |
 | Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | +0.054 / +0.117 ns | 025, 028 |
 | Base layers: static drop, worst rail | <= 3% | 1.35% | 1.50% | 025, 028 |
 | Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | 0 / clean / 0 | 025, 028 |
-| Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 (placement check) | 025 (check_final) |
-| ECO: sign-off verdict | SIGNOFF PASS | PASS (also with `--release`) | not run | 026, 027 |
-| ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | not run | 026, 027 |
-| ECO: equivalence with the 1.1 RTL | pass | pass | not run | 026, 027 |
-| ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | not run | 026, 027 |
-| ECO: spares used, nets routed again | | 45, 71 | not run | 026, 027 |
-| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 026, 027 |
-| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 026, 027 |
+| Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 | 025, 029 (check_final) |
+| ECO: sign-off verdict | SIGNOFF PASS | PASS (also with `--release`) | no layout: the ECO route leaves 6 opens | 026, 027, 029 |
+| ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | no layout | 026, 029 |
+| ECO: equivalence with the 1.1 RTL | pass | pass | no layout | 026, 029 |
+| ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | no layout | 026, 029 |
+| ECO: spares used, nets routed again | | 45, 71 | 44 mapped, route open | 026, 029 |
+| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 029 |
+| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 029 |
+| Mutants (RTL 1.1) | none survives | 50 of 52 caught, 2 proved equivalent | same RTL | 029 |
 
 Release 1.1 is therefore not signed off: the base outline is, before and
 after its ECO, and the shorter outline is not; the open items are listed
@@ -72,25 +75,26 @@ final-layout checks (floorplan and spares, scan shift through eight chains,
 SRAM hold 0.499 / 0.168 ns at ss / ff), the hand-off views of its ECO layout
 and the layout picture with the 45 spares that the ECO uses marked; and a
 rebuild of all of it from committed files into an empty build folder, which
-gave the same base-layer checksum and the same ECO figures (run 027).
+gave the same base-layer checksum and the same ECO figures (run 027); and a
+testbench check that catches the last mutant that survived (a read schedule
+started for a line broken after exactly 233 pixel beats, run 029).
 
 Open:
 
-* The shorter outline's ECO. Its base layers now pass a whole sign-off run
-  (run 028, SIGNOFF PASS, 30 checks, recorded in `runs/signoff.csv`, final
-  DEF bf4d9173 in `eco/base_layers.sha256`). In run 027 the mend stage left
-  an RT read path 25 ps short at ss and six pins over the slew limit. Run
-  028 found the cause in the repair rounds before it: the read-data row
-  south of RT is full, so the legalizer put a repair buffer of that path
-  258 um west of its driver, away from its load, and later rounds buffered
-  the detour that this made; at the route stage 54 chains of buffers
-  already ran over 1.5 times their ends' distance plus 200 um (none in the
-  base outline). The trim stage after the mend (resizing in place, one
-  buffer on a long net whose driver cannot grow, sizing alone for timing)
-  took the layout to setup +0.054 ns at ss with no pin over a limit. The
-  full row is worked round, not mended. The project's final-layout checks
-  (utilization with spares and ties among them), the shorter outline's ECO
-  and its sign-off runs are not done.
+* The shorter outline. Its base layers pass a whole sign-off run (run 028,
+  SIGNOFF PASS, final DEF bf4d9173 in `eco/base_layers.sha256`), with scan
+  shift through the eight chains, SRAM hold 0.699 / 0.240 ns at ss / ff and
+  the pin comparison passing, but they stand at 49.71% of the free area,
+  over the 49% ceiling, mainly through 987 slew buffers of the route-stage
+  repair (312 in the base outline) and larger cell sizes (run 029, design
+  review F11). Its ECO does not route: the patch's five wires between the
+  control port's register groups find too few free tracks at the west
+  channel's south mouth and at the corner above it, and routed alone they
+  still short each other there (run 029, eleven trials, F12). Both need a
+  rebuild of the shorter outline's base layers with less repair area and
+  room for those wires, for example spare wires laid in the base layers.
+  Its ECO layout, that layout's sign-off runs and the release run of
+  `spc_short_eco` wait on that rebuild.
 * Contacts of 13 rerouted nets of the base outline's ECO land 15 to 105 nm
   from their base-layer places, or are gone where a net lost its last load;
   they are listed as exceptions of the held-layer comparison, whose li1
@@ -100,14 +104,13 @@ Open:
   whose output then drives the patch; the original gate stays in place with
   no load.
 * `signoff run --release` gave SIGNOFF PASS on the base outline's ECO
-  configuration (run 027). The release run from a fresh clone and the
-  release run of the shorter outline's ECO configuration are not done, nor the full hand-off
-  check of the ECO layouts, which compares each abstract with the other
-  outline's. The integration notes give the base outline's insertion
-  delays for the 1.1 layout (run 027) and keep run 021's for the shorter
-  outline.
-* One mutant survives in `spc_reorder` as before, and timing through the
-  SRAMs rests on their typical-only views.
+  configuration (run 029, with the revised testbench). The release run
+  from a fresh clone and the full hand-off check of the ECO layouts, which
+  compares each abstract with the other outline's, need the shorter
+  outline's ECO layout and are not done. The integration notes give the
+  insertion delays and drop of the base outline's 1.1 layout and of the
+  shorter outline's base layers.
+* Timing through the SRAMs rests on their typical-only views.
 
 ## Using the repository
 
