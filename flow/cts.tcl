@@ -217,6 +217,13 @@ estimate_parasitics -placement
 # on paths that met, and the final cell area of the same placement differed by
 # up to 20,000 um2 between runs, two points of utilization. The hold margin
 # covers what routing adds to the wires.
+# In the shorter outline the setup repair below takes back its buffering
+# step and keeps the placement's slew buffers. A pass of buffering moves
+# alone ahead of it plans the buffers again and gave 9,300 um2 back at this
+# stage (run 029); in the base outline the same pass added 6,500 um2.
+if {$::env(OUTLINE) eq "short"} {
+  repair_timing -setup -sequence {unbuffer buffer} -setup_margin 0.0
+}
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
 repair_timing -recover_power 100 -setup_margin 0.0 -hold_margin 0.1
 detailed_placement
