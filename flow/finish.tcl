@@ -10,6 +10,11 @@ source $flow_dir/setup.tcl
 set block [ord::get_db_block]
 set faults {}
 
+# Patch lanes are left empty for an ECO
+source $flow_dir/spare_plan.tcl
+source $flow_dir/patch_lanes.tcl
+free_patch_lanes $block
+
 # Sign-off reads final.def, which is written only once every check passes
 file delete -force $run_dir/final.def
 

@@ -31,7 +31,8 @@ MODE_INPUTS   = $(STAGE_INPUTS) $(MODE_SDC) flow/scenes.tcl flow/route_close.tcl
 $(DESIGN_DIR)/%/4_cts.odb: $(call content,$(DESIGN_DIR)/%/3_place.odb $(MODE_INPUTS) flow/cts.tcl)
 	$(call run_timed_stage,flow/cts.tcl,4_cts)
 
-$(DESIGN_DIR)/%/5_route.odb: $(call content,$(DESIGN_DIR)/%/4_cts.odb $(MODE_INPUTS) flow/route.tcl)
+$(DESIGN_DIR)/%/5_route.odb: $(call content,$(DESIGN_DIR)/%/4_cts.odb $(MODE_INPUTS) flow/route.tcl \
+    flow/spare_plan.tcl flow/patch_lanes.tcl)
 	$(call run_timed_stage,flow/route.tcl,5_route,REPAIR_ARGS='$(PNR_ROUTE_REPAIR_ARGS)')
 
 # Up to five rounds of repair on the routed database, each on the extracted
@@ -67,7 +68,8 @@ $(DESIGN_DIR)/%/5_mend.odb: $(call content,$(DESIGN_DIR)/%/5_eco.odb $(MODE_INPU
 $(DESIGN_DIR)/%/5_trim.odb: $(call content,$(DESIGN_DIR)/%/5_mend.odb $(DESIGN_DIR)/%/5_eco.odb $(MODE_INPUTS) flow/trim.tcl)
 	$(call run_timed_stage,flow/trim.tcl,5_trim)
 
-$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_trim.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl)
+$(DESIGN_DIR)/%/6_final.odb: $(call content,$(DESIGN_DIR)/%/5_trim.odb $(STAGE_INPUTS) flow/finish.tcl flow/final_checks.tcl \
+    flow/spare_plan.tcl flow/patch_lanes.tcl)
 	$(call run_timed_stage,flow/finish.tcl,6_final)
 
 $(DESIGN_DIR)/%/final.def: $(DESIGN_DIR)/%/6_final.odb ;

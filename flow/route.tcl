@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 
 source $flow_dir/scenes.tcl
 source $flow_dir/route_close.tcl
+source $flow_dir/spare_plan.tcl
+source $flow_dir/patch_lanes.tcl
+hold_patch_lanes $block
 
 # ----------------------------------------------------------------------------
 # Global route
