@@ -114,7 +114,7 @@ Review of the Implementation
 
 The cases below were found in the landed project after run 019 (F1 to F7)
 and in the builds of the base layers of revision 1.1 (F8 to F12). Each is
-shown by the run or test in the last column. F11 and F12 are not fixed.
+shown by the run or test in the last column.
 
 ====  =================================  ========  ====================================  ==========================
 Case  Failing case                       Severity  Fix                                   Covered by
@@ -171,19 +171,19 @@ F10   Repair after the mend pushes its   serious   A trim stage after the mend a
       up to 12% better than sign-off               driver cannot grow gets one buffer
                                                    on its route, and timing is repaired
                                                    by sizing alone to 0.08 ns
-F11   The shorter outline's base layers  serious   Not fixed. The cell area must come    Run 029: final-layout
-      stand at 49.71% of the free area             down by about 5,900 um2 in a rebuild  check (``make check_final
-      with spares and ties, over the               of the shorter outline; the sign-off  OUTLINE=short``), area by
-      49% ceiling: its slew repair left            command sets no limit on this figure  cell type
-      987 buffers (312 in the base) and
-      its cells are sized 6,969 um2
+F11   The shorter outline's base layers  serious   In the shorter outline a setup        Runs 029 (49.71%) and 030
+      stand at 49.71% of the free area             repair of buffer moves alone comes    (47.86%): final-layout
+      with spares and ties, over the               first at the tree stage, which plans  check (``make check_final
+      49% ceiling: its slew repair left            the slew buffers anew (153 against    OUTLINE=short``)
+      987 buffers (312 in the base) and            761); the sign-off command sets no
+      its cells are sized 6,969 um2                limit on this figure
       larger
-F12   The revision 1.1 ECO does not      serious   Not fixed. The shorter outline's      Run 029: ECO route and
-      route in the shorter outline: its            base layers must leave routing for    eleven trials, the five
-      wires between register groups                those wires, such as spare wires      wires alone; passage
-      find too few free tracks at the              routed in the base layers from a      counts
-      west channel's south mouth and               spare buffer to a diode beside the    (``scripts/gap_wires.py``)
-      the corner above it, and routed              far cluster
+F12   The revision 1.1 ECO does not      serious   Two patch lanes in the shorter        Run 029 (route and eleven
+      route in the shorter outline: its            outline's base layers, held free      trials); run 030 (route
+      wires between register groups                from the route stage to the finish    closed with no closing
+      find too few free tracks at the              (met4 east of ``spare_p1``, met3      round, ``spc_short_eco``
+      west channel's south mouth and               above the core)                       signed off)
+      the corner above it, and routed
       alone still short each other
 ====  =================================  ========  ====================================  ==========================
 
@@ -254,4 +254,43 @@ V10   CI checks the spares before they   minor     Clusters are placed in the pl
       exist                                        stage before global placement, so     and
                                                    the placed DEF that CI checks holds   ``check_floorplan_spares``
                                                    them                                  in CI
+====  =================================  ========  ====================================  ==========================
+
+Review of the Patch Lanes
+=========================
+
+The patch lanes of the shorter outline and the buffering pass of its
+clock-tree stage (the Samarium-SPC Specification, section 11, Spare Cells,
+and section 13, Clock Structure) were given to a reviewer with only the
+requirements and the revised specification beside them.
+
+====  =================================  ========  ====================================  ==========================
+Case  Failing case                       Severity  Fix                                   Covered by
+====  =================================  ========  ====================================  ==========================
+P1    Lane places not defined well       serious   The table gives each lane's edges     Run 030: lane boxes in the
+      enough to build or check: which              from the clusters' cells and its      route log, tracks counted
+      cluster, which edge, how many                tracks; clusters named by their       on the final DEF
+      tracks                                       register groups
+P2    Lane 1 could lie on a met4 stripe  serious   The lanes of run 030 lie clear of     Run 030 (stripe and lane
+      and hold no track                            the stripes; a script check is not    places in the
+                                                   made, so a moved cluster needs the    specification); not
+                                                   places read again                     checked by a script
+P3    Metal written into the lanes       serious   The flow has no metal fill; fill      Run 030: the ECO route
+      after the finish removes them                cells carry li1 and rails only, and   closes with no closing
+                                                   only the ECO routes after the finish  round
+P4    No run shows that the lanes serve  serious   The shorter outline is built again    Run 030: ``spc_short``
+                                                   with them and its ECO signed off      and ``spc_short_eco``
+                                                                                         signed off
+P5    A long lane wire from a base       serious   The ECO route mends antennas by       Sign-off ``antenna`` of
+      register breaks the antenna rule             bridges; sign-off judges them         ``spc_short_eco``, run 030
+P6    The buffering pass of the tree     minor     The specification names the moves     Run 030: cell area at the
+      stage is not defined well enough             (removal and insertion of buffers)    tree stage in the run
+      to check                                     and the corners and modes             record
+P7    The extra pass could take spares   minor     Spares and ties cannot be touched by  Floorplan check of run
+      off their tie nets                           repair                                030: 324 of 324 spares
+                                                                                         free in the base layers
+P8    Later revisions find the lanes in  question  The specification says the lanes      Specification, section
+      use, and the base outline's                  serve revisions on these base         11; the base outline's
+      no-lanes case rests on an older              layers; the base outline's ECO is     ECO built again in run 030
+      run                                          built again with the present flow
 ====  =================================  ========  ====================================  ==========================

@@ -156,18 +156,17 @@ These are 0.55 ns (slow), 0.31 ns (typical) and 0.20 ns (fast) later at the
 layers of revision 1.1 carry the spare cells and a clock tree built again
 round them. The ECO of revision 1.1 routes no clock net again.
 
-The insertion delays of the shorter outline's base layers of revision 1.1
-(``build/spc/short``, signed off in run 028) are given below in the same
-form (run 029). Its ECO layout is not made (run 029).
+The insertion delays of the shorter outline's revision 1.1 layout
+(``build/spc/short_eco``) are given below in the same form (run 030).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,703  3.103 / 3.153 / 3.562   1.737 / 1.770 / 2.030   1.136 / 1.179 / 1.326
-``clk``, clock gates              19     1.381 / 2.262 / 2.612   0.788 / 1.272 / 1.463   0.527 / 0.844 / 0.966
-``clk``, SRAM clock pins          14     3.096 / 3.281 / 3.552   1.765 / 1.861 / 2.017   1.177 / 1.225 / 1.313
-``s_axi_aclk``, registers         1,152  3.118 / 3.227 / 3.413   1.738 / 1.797 / 1.899   1.153 / 1.191 / 1.253
-Skew, mean register arrival              +0.074                  +0.026                  +0.012
+``clk``, registers                4,703  3.039 / 3.094 / 3.312   1.695 / 1.734 / 1.885   1.110 / 1.157 / 1.242
+``clk``, clock gates              19     1.337 / 2.209 / 2.552   0.761 / 1.240 / 1.427   0.511 / 0.824 / 0.944
+``clk``, SRAM clock pins          14     2.997 / 3.159 / 3.335   1.704 / 1.788 / 1.892   1.142 / 1.183 / 1.242
+``s_axi_aclk``, registers         1,152  2.971 / 3.073 / 3.201   1.653 / 1.709 / 1.782   1.105 / 1.142 / 1.190
+Skew, mean register arrival              -0.021                  -0.026                  -0.015
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
@@ -303,15 +302,11 @@ From revision 1.1 the port answers SLVERR, with read data zero and no
 effect, to an access of an unmapped address (0x020 to 0x0FC and 0x180 to
 0x7FC) and to a write of a read-only register, and ID reads 0x53504302.
 Software that probes the map by reading unmapped words must expect SLVERR.
-Revision 1.1 is made in metal only on the base layers of run 025, in
+Revision 1.1 is made in metal only on the base layers of runs 025 (base)
+and 030 (shorter), in
 ``build/spc/base_eco`` and ``build/spc/short_eco``, and ``make handoff
-OUTLINE=base_eco`` writes its views. Only the base outline's layout of
-revision 1.1 is signed off. The shorter outline's base layers pass sign-off
-(run 028) but stand 0.71 points over their utilization band, and its ECO
-does not route, since its wires between the control port's register groups
-find too few free tracks at the west channel's south mouth and at the corner
-above it (run 029). The shorter outline therefore has no layout of revision
-1.1 yet.
+OUTLINE=base_eco`` (or ``short_eco``) writes its views. Both outlines'
+layouts of revision 1.1 are signed off (runs 026, 029 and 030).
 
 Spare cells
 -----------
@@ -327,14 +322,15 @@ each of ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``buf_8`` and
 first four control-port clusters hold two of each kind, the response
 cluster one. A script finds them by name: cluster ``spare_xCyR`` (tile column
 and row) or ``spare_p0`` to ``spare_p4``, cells ``CLUSTER_KIND_N``, tie net
-``CLUSTER_low``. Their use by revision 1.1 is listed below (run 026).
+``CLUSTER_low``. Their use by revision 1.1 is listed below (runs 026 and
+030).
 
 ===========================  =============  =============
 Item                         Base           Shorter
 ===========================  =============  =============
 Spares in the base layers    324            324
-Used by revision 1.1         45             no layout
-Free after revision 1.1      279            no layout
+Used by revision 1.1         45             44
+Free after revision 1.1      279            280
 ===========================  =============  =============
 
 In the base outline the patch's 35 gates took 12 ``inv_2``, 10 ``nand2_2``,
@@ -342,6 +338,13 @@ In the base outline the patch's 35 gates took 12 ``inv_2``, 10 ``nand2_2``,
 ``buf_4`` and ``buf_8`` drive its long wires; one ``o21ai_2`` copies a gate
 of the response logic whose output could not drive a further load. They
 stand in ``spare_p0`` to ``spare_p4`` and ``spare_x2y3``.
+
+In the shorter outline the same gates took 12 ``inv_2``, 10 ``nand2_2``,
+10 ``nor2_2`` and 4 ``o21ai_2``, and 3 ``buf_4`` and 5 ``buf_8`` drive the
+long wires, in ``spare_p0``, ``spare_p1``, ``spare_p4``, ``spare_x2y2`` and
+``spare_x2y3``. Its wires between the control port's register groups run in
+the two patch lanes that its base layers leave empty (the Samarium-SPC
+Specification, section 11, Spare Cells).
 
 The spare flops are not on the scan chains and their clocks are tied low. A
 change that uses one must give it a clock from a leaf of its domain's tree.
@@ -380,14 +383,13 @@ The block keeps the static drop within 3% of the 1.80 V supply (54 mV) on
 each rail, with feed points only at the west and east ends of every strap
 and each SRAM counted at 6 mW. That 3% is the block's share of the chip's
 drop budget, since the chip grid's own drop adds to it. The drops reached are
-given below: for the base outline its revision 1.1 layout (runs 026 and 027),
-for the shorter outline its base layers of revision 1.1 (run 028).
+given below for the revision 1.1 layouts (runs 029 and 030).
 
 =========================  ==============  ==============
 Rail                       Base            Shorter
 =========================  ==============  ==============
 ``vccd1``                  1.27%           1.48%
-``vssd1``                  1.35%           1.50%
+``vssd1``                  1.35%           1.29%
 =========================  ==============  ==============
 
 Signals use met1 to met4 only. met5 above the block carries nothing but the

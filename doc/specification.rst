@@ -649,6 +649,37 @@ Farthest corridor point (um)    253.6          240.0
 Farthest other point (um)       1210.9         1210.9
 ==============================  =============  =============
 
+A revision of the register file joins the three groups of transfer
+registers, so its wires between them cross the west channel's south mouth
+and the corner where the channel meets the rows above PI2. In the shorter
+outline the wires of the base layers left too few free tracks at both, and
+the ECO of revision 1.1 did not route there (run 029). The route stage of
+the shorter outline therefore keeps two patch lanes free of wiring. Each is
+found from the clusters as listed below. The lanes are routing obstructions
+until the finish stage, which removes them, so the final layout leaves them
+empty for an ECO. The base outline holds no lanes, since its ECO routed
+without them (run 026).
+
+=====  =====  ========================================  ==================
+Lane   Layer  Extent                                    Size
+=====  =====  ========================================  ==================
+1      met4   From 1 um east of the east edge of        3.0 um wide, 3
+              ``spare_p1``'s cells, from the bottom of  met4 tracks
+              ``spare_p0``'s row to the top of lane 2
+2      met3   In the strip between the core's north     2.0 um high, 2
+              edge and the die's, from 1 um above the   met3 tracks
+              core, from lane 1 to the west edge of
+              ``spare_p2``'s cells
+=====  =====  ========================================  ==================
+
+The clusters are named by the group of registers they serve: ``spare_p0``
+at the low address bits, ``spare_p1`` at the high address bits at the north
+end of the west channel and ``spare_p2`` at the state registers in the rows
+above PI2. In the layouts of run 030 lane 1 lies between x 759.54 and
+762.54 um, clear of the met4 stripes at 738.04 to 742.94 um and 786.57 to
+791.47 um. The lanes serve revisions made on these base layers; wires of a
+second revision on top of revision 1.1 find them in use.
+
 Power Grid
 ==========
 
@@ -695,7 +726,11 @@ SRAM clock pins from the mean arrival          -0.02 to +0.17 ns
 Port registers are kept near the mean arrival, so that the port budgets,
 which count from the mean clock arrival, hold at both corners. The
 constraints are read again once the trees are built, and timing is then
-repaired at the slow and fast corners in both modes.
+repaired at the slow and fast corners in both modes. In the shorter outline
+a setup repair that may only remove and insert buffers comes first, at the
+same corners and modes, since the repair there took back its buffering step
+and kept the placement's slew buffers: 2.3% more cell area at this stage
+than a new plan of them (run 030).
 
 Revisions
 =========

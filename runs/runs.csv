@@ -50,3 +50,6 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 029_shorter_outline_eco_blocked,2026-12-22,102ff11,short,ECO route of the 1.1 patch (6 opens after 4 closing rounds; not judged),,,,,,
 029_shorter_outline_eco_blocked,2026-12-22,102ff11,short,base layers final-layout check (utilization 49.71% of the free area with taps: FAIL),,,,,,
 029_shorter_outline_eco_blocked,2026-12-22,102ff11,base,ECO layout with the revised bench (full sign-off with --record: PASS),+0.222,0.000,+0.115,0,0,381930
+030_shorter_outline_patch_lanes,2026-12-22,6f98c51,short,tree stage with buffer pass (trial of the stage alone; not judged),+0.245,,,,,
+030_shorter_outline_patch_lanes,2026-12-22,6f98c51,short,base layers with patch lanes (full sign-off with --record: PASS),+0.347,0.000,+0.058,0,0,384484
+030_shorter_outline_patch_lanes,2026-12-22,6f98c51,short,ECO layout (full sign-off with --record: PASS),+0.347,0.000,+0.053,0,0,384484

@@ -21,36 +21,38 @@ ECO on base layers that hold spare cells. The table gives the targets
 against the runs of that revision: run 025 built the base layers of both
 outlines from the RTL of release 1.0 and signed off the base outline's, run
 026 made the ECO on them, run 027 built everything again from committed
-files, confirmed the base outline's base layers and ECO with the same
-figures, and tried the shorter outline's base layers with a mend stage, run
-028 added a trim stage after the mend, and run 029 judged the shorter
-outline's base layers by the project's final-layout checks, tried its ECO
-and signed off the base outline's ECO layout again with a revised testbench.
+files, run 029 signed off the base outline's ECO layout again with a
+revised testbench and found why the shorter outline's ECO did not route and
+its base layers missed their utilization band, and run 030 mended both in
+the shorter outline's flow and signed off its base layers and its ECO.
 `runs/runs.csv` gives each run's commit. Timing and power figures of paths
 through the SRAMs rest on their typical-only model, derated as the
 constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Base layers: sign-off verdict | SIGNOFF PASS | PASS | PASS | 025, 028 |
-| Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025, 028 |
-| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | 49.71% (fails) | 025, 029 (check_final) |
-| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | +0.054 / +0.117 ns | 025, 028 |
-| Base layers: static drop, worst rail | <= 3% | 1.35% | 1.50% | 025, 028 |
-| Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | 0 / clean / 0 | 025, 028 |
-| Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 | 025, 029 (check_final) |
-| ECO: sign-off verdict | SIGNOFF PASS | PASS (also with `--release`) | no layout: the ECO route leaves 6 opens | 026, 027, 029 |
-| ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | no layout | 026, 029 |
-| ECO: equivalence with the 1.1 RTL | pass | pass | no layout | 026, 029 |
-| ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | no layout | 026, 029 |
-| ECO: spares used, nets routed again | | 45, 71 | 44 mapped, route open | 026, 029 |
-| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 029 |
-| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 029 |
-| Mutants (RTL 1.1) | none survives | 50 of 52 caught, 2 proved equivalent | same RTL | 029 |
+| Base layers: sign-off verdict | SIGNOFF PASS | PASS | PASS | 025, 030 |
+| Base layers: die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 025, 030 |
+| Base layers: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | 47.86% | 025, 030 (check_final) |
+| Base layers: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | +0.347 / +0.093 ns | 025, 030 |
+| Base layers: worst hold slack, any mode and corner | >= 0 | +0.115 ns | +0.058 ns (shift, ff) | 025, 030 |
+| Base layers: static drop, worst rail | <= 3% | 1.35% | 1.48% | 025, 030 |
+| Base layers: DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | 0 / clean / 0 | 025, 030 |
+| Spare clusters, spares | every corridor point within 300 um | 23, 324 | 23, 324 | 025, 030 (check_final) |
+| ECO: sign-off verdict | SIGNOFF PASS | PASS (also with `--release`) | PASS (also with `--release`) | 026, 029, 030 |
+| ECO: frozen base layers, pins, outline, held layers | pass | pass (13 nets' contacts excepted, li1 mask equal) | pass (10 nets' contacts excepted, li1 mask equal) | 026, 030 |
+| ECO: equivalence with the 1.1 RTL | pass | pass | pass | 026, 030 |
+| ECO: setup / hold slack, func ss / ff | >= 0 | +0.222 / +0.115 ns | +0.347 / +0.093 ns | 029, 030 |
+| ECO: worst hold slack, any mode and corner | >= 0 | +0.115 ns | +0.053 ns (shift, ff) | 029, 030 |
+| ECO: static drop, worst rail | <= 3% | 1.35% | 1.48% | 029, 030 |
+| ECO: spares used, nets routed again | | 45, 71 | 44, 69 | 026, 030 |
+| ECO: utilization with spares and ties | 42% / 48%, each +-1 | 41.78% | 47.86% | 026, 030 (check_final) |
+| Throughput / latency (bench, RTL 1.1) | 257 / <= 274 cycles | 257 / 267 | same RTL | 029, 030 |
+| Coverage, lines / branches (RTL 1.1) | >= 90% | 99.2% / 98.7% | same RTL | 029, 030 |
+| Mutants (RTL 1.1) | none survives | 50 of 52 caught, 2 proved equivalent | same RTL | 029, 030 |
 
-Release 1.1 is therefore not signed off: the base outline is, before and
-after its ECO, and the shorter outline is not; the open items are listed
-under Status.
+Both outlines are signed off before and after the ECO of revision 1.1.
+What is still open is listed under Status.
 
 ## Release 1.0
 
@@ -64,52 +66,39 @@ release 1.0 as it was.
 ## Status
 
 Done for revision 1.1: the spare-cell plan in the specification with its
-review (design review, cases E1 to E4 and V1 to V10); the RTL, model, bench
-and cases of revision 1.1, whose new checks fail on the 1.0 RTL (run 024);
-the base outline's base layers from the RTL of release 1.0 taken from the
-history, with their DEF checksum committed and checked before the ECO (run
-025); the ECO as a make stage (`make eco-layouts`) that maps one logical
-patch onto free spares in each outline and routes the touched nets alone; the
-base outline signed off before and after its ECO (runs 025 and 026), with its
-final-layout checks (floorplan and spares, scan shift through eight chains,
-SRAM hold 0.499 / 0.168 ns at ss / ff), the hand-off views of its ECO layout
-and the layout picture with the 45 spares that the ECO uses marked; and a
-rebuild of all of it from committed files into an empty build folder, which
-gave the same base-layer checksum and the same ECO figures (run 027); and a
-testbench check that catches the last mutant that survived (a read schedule
-started for a line broken after exactly 233 pixel beats, run 029).
+reviews (design review, cases E1 to E4, V1 to V10 and P1 to P8); the RTL,
+model, bench and cases of revision 1.1, whose new checks fail on the 1.0 RTL
+(run 024), and a bench check that catches the last mutant that had survived
+(run 029); both outlines' base layers from the RTL of release 1.0 taken from
+the history, each with its DEF checksum committed and checked before the ECO;
+the ECO as a make stage (`make eco-layouts`) that maps one logical patch onto
+free spares in each outline and routes the touched nets alone; both outlines
+signed off before and after their ECO (runs 025 and 026 for the base outline,
+run 030 for the shorter one, whose flow now plans its slew buffers anew at
+the tree stage and holds two patch lanes free for the ECO); for each ECO
+layout the project's final-layout checks (floorplan and spares, scan shift
+through eight chains, SRAM hold, pin comparison, held masks by XOR) and the
+layout picture with the spares that the ECO uses marked
+(`doc/images/spc_base.png` above and `doc/images/spc_short.png`).
 
 Open:
 
-* The shorter outline. Its base layers pass a whole sign-off run (run 028,
-  SIGNOFF PASS, final DEF bf4d9173 in `eco/base_layers.sha256`), with scan
-  shift through the eight chains, SRAM hold 0.699 / 0.240 ns at ss / ff and
-  the pin comparison passing, but they stand at 49.71% of the free area,
-  over the 49% ceiling, mainly through 987 slew buffers of the route-stage
-  repair (312 in the base outline) and larger cell sizes (run 029, design
-  review F11). Its ECO does not route: the patch's five wires between the
-  control port's register groups find too few free tracks at the west
-  channel's south mouth and at the corner above it, and routed alone they
-  still short each other there (run 029, eleven trials, F12). Both need a
-  rebuild of the shorter outline's base layers with less repair area and
-  room for those wires, for example spare wires laid in the base layers.
-  Its ECO layout, that layout's sign-off runs and the release run of
-  `spc_short_eco` wait on that rebuild.
-* Contacts of 13 rerouted nets of the base outline's ECO land 15 to 105 nm
-  from their base-layer places, or are gone where a net lost its last load;
-  they are listed as exceptions of the held-layer comparison, whose li1
-  check counts them, and the XOR of the held masks finds li1, licon1, poly
-  and diffusion unchanged.
+* Contacts of rerouted nets land 15 to 105 nm (base outline, 13 nets) and
+  25 to 90 nm (shorter outline, 10 nets) from their base-layer places, or
+  are gone where a net lost its last load; they are listed as exceptions of
+  the held-layer comparison, whose li1 check counts them, and the XOR of
+  the held masks finds li1, licon1, poly and diffusion unchanged.
 * The ECO copies one gate of the response logic (``o21ai_0``) onto a spare,
   whose output then drives the patch; the original gate stays in place with
   no load.
-* `signoff run --release` gave SIGNOFF PASS on the base outline's ECO
-  configuration (run 029, with the revised testbench). The release run
-  from a fresh clone and the full hand-off check of the ECO layouts, which
-  compares each abstract with the other outline's, need the shorter
-  outline's ECO layout and are not done. The integration notes give the
-  insertion delays and drop of the base outline's 1.1 layout and of the
-  shorter outline's base layers.
+* The patch lanes serve revisions made on these base layers; a second
+  revision on top of revision 1.1 finds them in use.
+* `signoff run --release` gave SIGNOFF PASS on both ECO configurations
+  (runs 029 and 030), and `make handoff-check` passed on both ECO layouts,
+  each abstract against the other outline's (run 030). The release run from
+  a fresh clone of the release commit (`make -j2 signoff` with an empty
+  build folder) is recorded as run 031 if made; until then release 1.1 has
+  no commit of its own.
 * Timing through the SRAMs rests on their typical-only views.
 
 ## Using the repository
