@@ -84,7 +84,9 @@ early: $(DESIGN_DIR)/base/3_place.def base-release
 # simulation, the four-state check, the integration figures, the worst paths
 # and the SRAM hold slack. The checks start once both layouts are signed off,
 # so that make -j2 builds and signs off the two outlines side by side.
-signoff: $(foreach layout,$(RELEASE_LAYOUTS),signoff-$(layout))
+signoff:
+	$(MAKE) eco-layouts
+	$(MAKE) $(foreach layout,$(RELEASE_LAYOUTS),signoff-$(layout))
 	$(MAKE) signoff-scripts
 
 # The base layers alone, against release 1.0's RTL and bench

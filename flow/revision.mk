@@ -114,7 +114,13 @@ $(DESIGN_DIR)/%_eco/eco_routed.def: $(call content,$(DESIGN_DIR)/%_eco/eco_patch
 $(DESIGN_DIR)/%_eco/6_final.odb: $(call content,$(DESIGN_DIR)/%_eco/eco_routed.def flow/eco_finish.tcl flow/final_checks.tcl)
 	$(call run_eco_stage,flow/eco_finish.tcl,ECO_DEF_IN=$(@D)/eco_routed.def,6_final)
 
-eco-layouts: $(foreach outline,$(ECO_OUTLINES),$(DESIGN_DIR)/$(outline)_eco/final.gds)
+# The base layers are built by a make of their own first. In an empty build
+# folder the chain from an ECO layout down to its base layers' floorplan is
+# too long for make's rule search, which then takes the plain flow's rules
+# for the ECO folder and stops at its floorplan.
+eco-layouts:
+	$(MAKE) $(foreach outline,$(ECO_OUTLINES),$(DESIGN_DIR)/$(outline)/final.gds)
+	$(MAKE) $(foreach outline,$(ECO_OUTLINES),$(DESIGN_DIR)/$(outline)_eco/final.gds)
 
 # ----------------------------------------------------------------------------
 # Held masks
