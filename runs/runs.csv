@@ -53,3 +53,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 030_shorter_outline_patch_lanes,2026-12-22,6f98c51,short,tree stage with buffer pass (trial of the stage alone; not judged),+0.245,,,,,
 030_shorter_outline_patch_lanes,2026-12-22,6f98c51,short,base layers with patch lanes (full sign-off with --record: PASS),+0.347,0.000,+0.058,0,0,384484
 030_shorter_outline_patch_lanes,2026-12-22,6f98c51,short,ECO layout (full sign-off with --record: PASS),+0.347,0.000,+0.053,0,0,384484
+031_release_1_1,2026-12-22,a76fae5,base,release run from a fresh clone (make -j2 signoff: PASS),+0.222,0.000,+0.115,0,0,381930
+031_release_1_1,2026-12-22,a76fae5,short,release run from a fresh clone (make -j2 signoff: PASS),+0.347,0.000,+0.053,0,0,384484

@@ -54,6 +54,17 @@ constraints say, and are estimates.
 Both outlines are signed off before and after the ECO of revision 1.1.
 What is still open is listed under Status.
 
+## Release 1.1
+
+Release 1.1 is commit a76fae5 (run 031): from a fresh clone of it with an
+empty build folder, `make -j2 signoff` took the RTL and bench of release
+1.0 from the history, rebuilt both outlines' base layers with the checksums
+of `eco/base_layers.sha256`, made the ECO on each, ran the sign-off command
+on both ECO layouts (SIGNOFF PASS) and then the project's checks of them,
+with exit 0 in 42 minutes; all four final DEFs came out byte for byte as
+signed off. `signoff run --release` gave SIGNOFF PASS on `spc_eco` (run 029)
+and `spc_short_eco` (run 030).
+
 ## Release 1.0
 
 Release 1.0 is commit bce15b4, signed off in both outlines (runs 021 and
@@ -77,8 +88,9 @@ signed off before and after their ECO (runs 025 and 026 for the base outline,
 run 030 for the shorter one, whose flow now plans its slew buffers anew at
 the tree stage and holds two patch lanes free for the ECO); for each ECO
 layout the project's final-layout checks (floorplan and spares, scan shift
-through eight chains, SRAM hold, pin comparison, held masks by XOR) and the
-layout picture with the spares that the ECO uses marked
+through eight chains, SRAM hold, pin comparison, held masks by XOR), the
+hand-off views with both full hand-off checks (run 030) and the layout
+picture with the spares that the ECO uses marked
 (`doc/images/spc_base.png` above and `doc/images/spc_short.png`).
 
 Open:
@@ -93,12 +105,11 @@ Open:
   no load.
 * The patch lanes serve revisions made on these base layers; a second
   revision on top of revision 1.1 finds them in use.
-* `signoff run --release` gave SIGNOFF PASS on both ECO configurations
-  (runs 029 and 030), and `make handoff-check` passed on both ECO layouts,
-  each abstract against the other outline's (run 030). The release run from
-  a fresh clone of the release commit (`make -j2 signoff` with an empty
-  build folder) is recorded as run 031 if made; until then release 1.1 has
-  no commit of its own.
+* The tree stage's buffer pass and the patch lanes serve the shorter
+  outline only: in the base outline the pass added area, and its ECO routed
+  without lanes.
+* A spare flop that an ECO uses needs a branch of its domain's clock tree
+  (design review V4); revision 1.1 uses none.
 * Timing through the SRAMs rests on their typical-only views.
 
 ## Using the repository
