@@ -114,3 +114,7 @@ max    = 274
 [[goal]]                           # outline about 1.6:1 at 42% utilization
 figure = "die_area_um2"
 max    = 3060000
+
+[[goal]]                           # workload power at the typical corner
+figure = "power_mw"
+max    = 115.0
