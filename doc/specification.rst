@@ -385,10 +385,13 @@ domain from ``clk`` when ``scan_mode`` is high, and ``scan_mode`` bypasses
 each reset synchronizer. The flip-flops are replaced by sky130 scan
 flip-flops after the floorplan and stitched into eight chains by location
 after global placement, each chain within one functional clock domain.
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with SCE on ``scan_en``.
-Synthesis infers gates for register enables, and the rotators, phase
-generator and merge unit each have an idle gate that stops them while no
-line is in flight.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with SCE on ``scan_en``, so
+every gate passes the clock in shift. The rotators, phase generator and merge
+unit each have an idle gate that stops them while no line is in flight. Each
+SRAM port, each motion term and each line-record entry has a gate of its own
+in the RTL (section Power). Synthesis infers gates for the remaining register
+enables of eight bits or more where its estimate of the enable's timing
+allows, which in revision 1.2 gives two gates for 23 bits.
 
 Floorplan
 =========
@@ -701,10 +704,21 @@ Clock Structure
 
 Each clock enters on the south edge at the south end of the west channel and
 drives a ``clkbuf_16`` root buffer in the first row above its pin. The core
-tree of ``clk`` reaches 4,717 sinks: the registers of the core domain, the
-clock gates and the clock pins of the seven SRAMs, which are sinks of the
-register tree like the flip-flops. The tree of the control-port domain starts
-at the test clock mux and reaches its 1,152 registers. Buffers are added
+tree of ``clk`` reaches the registers of the core domain and the clock
+gates. Each SRAM clock pin is driven by its port's gate alone (section
+Power). The tree of the control-port domain starts at the test clock mux and
+reaches its 1,152 registers, of which the motion terms' 1,024 hang behind
+their 32 gates.
+
+An SRAM port's gate is a leaf of the register tree, so its pin would arrive
+one gate delay after the registers that launch into the SRAM, and the hold
+margin into the macro would shrink by as much. Each gate is therefore placed
+beside the clock pin that it drives, before the trees are built, so that its
+output wire is a few microns long. Once the trees are built, the gate's clock
+input is moved one tree level up for as long as that brings the SRAM pin
+nearer the mean register arrival of ``clk`` at the slow corner, and a tree
+buffer left without a load is removed. Every SRAM clock pin must then lie
+within 0.3 ns of that mean at the slow and fast corners, or the stage fails. Buffers are added
 below the mux until the mean register arrivals of the two clocks at the slow
 corner are closest, since every path between the domains is timed as a
 synchronous path. The mux is kept as one cell, so that in scan mode every
@@ -732,13 +746,138 @@ same corners and modes, since the repair there took back its buffering step
 and kept the placement's slew buffers: 2.3% more cell area at this stage
 than a new plan of them (run 030).
 
+Power
+=====
+
+Power is judged on the testbench's workload run over its whole length
+(34,947 cycles of ``clk``) at the typical corner, with 6 mW for each SRAM,
+against the limit of 115.0 mW. The figures of release 1.1 are listed below
+from sign-off's power check of its two layouts (run 032). Classes are sums of
+instances from the check's instance table, summed by
+``scripts/power_analysis.py``, and add up to the total.
+
+====================================  ==========  ==========
+Class (mW)                            Base        Shorter
+====================================  ==========  ==========
+SRAM, 6 mW each                       42.00       42.00
+SRAM clock pins                       32.22       32.22
+SRAM, other                           0.18        0.18
+Flip-flop clock pins                  16.48       16.47
+Flip-flops, other                     7.57        6.94
+Clock tree                            9.61        10.05
+Data path                             9.11        9.10
+Repair buffers and inverters          12.20       13.43
+Port buffers                          0.12        0.12
+Total                                 129.49      130.50
+====================================  ==========  ==========
+
+The SRAM's view charges 13.8 pJ on every edge of each clock pin, whether the
+port is selected or not, so each pin takes 2.30 mW while its clock runs.
+Every port clock ran on all 34,947 cycles, while the ports are selected in
+far fewer, as the table below gives. Of the 5,855 flip-flops, 4,188 were
+behind the four idle gates and 15 gates that synthesis had inferred for the
+line record. The 1,022 motion-term flops that carry values (offset and rate,
+16 of each, written only from the control port) loaded through a feedback
+``a22o`` on every ``s_axi_aclk`` edge and took 2.01 mW on their clock pins.
+The rotators' flops take 15.7 mW and load on every cycle of a line.
+
+=====  ===================  ===================  =====================
+Macro  Port 0 selected      Port 1 selected      Saving if gated (mW)
+=====  ===================  ===================  =====================
+RB0    32,768 (128 bursts)  32,768 (128 bursts)  0.29
+RB1    32,768 (128 bursts)  32,768 (128 bursts)  0.29
+RT     64 (64 bursts)       4,104                4.33
+PI0    16,384 (64 bursts)   15,360               2.51
+PI1    16,384 (64 bursts)   15,360               2.51
+PI2    16,384 (64 bursts)   15,360               2.51
+PI3    16,384 (64 bursts)   15,360               2.51
+=====  ===================  ===================  =====================
+
+Savings
+-------
+
+Revision 1.2 makes the savings below, each at its cause in the report. The
+estimates are from the same instance table; cell area is at synthesis.
+
+=============================================  ===========  ============
+Saving                                         Power (mW)   Area (um2)
+=============================================  ===========  ============
+SRAM port clock gates                          -14.9        +500
+Motion-term gates, one per 32-bit term         -1.9         +640
+Line-record gates, one per entry               -0.0         -2,100
+Total, estimate                                -16.8        -960
+=============================================  ===========  ============
+
+SRAM port clock gates
+  The wrapper ``spc_sram`` clocks port 1 only in cycles with a read, and
+  port 0 in cycles with a write and in the cycle after each write. The macro
+  keeps port 0's registered write until the next edge of ``clk0`` and then
+  treats any port 1 read of that word as a collision, so the one more edge
+  clears it. The flop that holds the previous cycle's write is set by the
+  core reset, so the gate is open while the core is in reset and for one
+  edge after it. The extra edges cost one edge per write burst (128 in RB,
+  64 in RT and in each PI). The 14 gates and 7 flops add about 500 um2.
+Motion-term gates
+  Each of the 32 terms has a gate opened by a write of that term. The byte
+  strobes still select the bytes written, so the byte merge stays. The 32
+  gates add 640 um2.
+Line-record gates
+  The two line-record entries (216 flops) load on a header beat of their own
+  slot. In release 1.1 synthesis had gated them with 15 inferred gates and
+  kept their multiplexers. With the RTL of revision 1.2 its estimate of the
+  enable's timing left those gates out, which would have cost 0.7 mW, so the
+  RTL now gates each entry. The multiplexers go, which frees about 2,100 um2.
+
+With these, the workload power is estimated at 112.7 mW in the base outline
+and 113.7 mW in the shorter, if the clock tree and the repair buffers stay
+as in release 1.1. Cell area falls by about 960 um2, which is within the
+headroom of each utilization band (about 7,400 um2 in the base outline and
+7,100 um2 in the shorter before 41% and 47%).
+
+Left as they are:
+
+* The enable-loaded registers that remain ungated take 0.86 mW on their clock
+  pins in the core domain and 0.14 mW in the control-port domain, spread over
+  some 30 registers of 32 bits or fewer.
+* The repair inverters of sizes 8 and 12 take 1.57 mW in all, so resizing
+  them saves at most about 1.5 mW, at the slew that they were placed for.
+
+Checks
+------
+
+For each layout ``scripts/power_analysis.py`` lists the power by class and
+by unit, the flops behind each clock gate with the cycles in which it is
+enabled, and the cycles and bursts in which each SRAM port is selected. Its
+gate-activity check fails a layout in which an SRAM clock pin has more edges
+than its port's selected cycles, plus one edge per write burst on port 0 and
+four edges for the reset. An enable held open, which no port sees, is found
+there and in the total. The control-port traces of every testbench run are
+compared cycle by cycle with those of release 1.1.
+
 Revisions
 =========
 
 Revision 1.0 is the first release, signed off in both outlines from one
 netlist. Revision 1.1 changes the control port's responses (the
 Samarium-SPC Interface, section 2) and the ID value, and is made in metal
-only on layouts whose base layers hold the spare cells.
+only on layouts whose base layers hold the spare cells. Revision 1.2 lowers
+the workload power with clock gates (section Power) and is a new layout of
+all layers in both outlines, with the same die, pins, spare cells and patch
+lanes as revision 1.1.
+
+Revision 1.2
+------------
+
+Revision 1.2 keeps the function of revision 1.1 cycle for cycle at every
+port: the east stream, with its latency of 267 cycles, and the control
+port's responses. It adds the clock gates of section Power and no other
+logic. The testbench of revision 1.1 runs unchanged on it, and the trace of
+every port in every testbench run is compared cycle by cycle with that of
+the RTL of revision 1.1. Both outlines are laid out again from the
+synthesized netlist of revision 1.2. The metal-only ECO flow of revision
+1.1, which works on the base layers of revision 1.0, is kept with that
+release and is not part of revision 1.2's build; a metal-only change of
+revision 1.2 would use the same spare cells and patch lanes.
 
 Revision 1.1
 ------------

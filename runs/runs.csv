@@ -55,3 +55,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 030_shorter_outline_patch_lanes,2026-12-22,6f98c51,short,ECO layout (full sign-off with --record: PASS),+0.347,0.000,+0.053,0,0,384484
 031_release_1_1,2026-12-22,a76fae5,base,release run from a fresh clone (make -j2 signoff: PASS),+0.222,0.000,+0.115,0,0,381930
 031_release_1_1,2026-12-22,a76fae5,short,release run from a fresh clone (make -j2 signoff: PASS),+0.347,0.000,+0.053,0,0,384484
+032_power_analysis,2026-12-22,8730958,base,release 1.1 ECO layout (signoff --only power: 129.49 mW),,,,,,
+032_power_analysis,2026-12-22,8730958,short,release 1.1 ECO layout (signoff --only power: 130.50 mW),,,,,,
