@@ -133,6 +133,7 @@ module spc
   spc_reorder u_reorder (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .in_valid          (in_valid),
     .in_header         (in_header),
     .in_data           (in_data),
@@ -305,6 +306,7 @@ module spc
   spc_regs u_regs (
     .aclk              (aclk),
     .axi_rst_n         (axi_rst_n),
+    .scan_en           (scan_en),
     .core_in_reset     (core_in_reset),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

@@ -163,6 +163,8 @@ module spc_merge
 
   spc_sram u_pi0 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable && !merge_bin[1]),
     .write_mask    (4'b1111),
     .write_address ({merge_bin[0], merge_pair}),
@@ -174,6 +176,8 @@ module spc_merge
 
   spc_sram u_pi1 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable && !merge_bin[1]),
     .write_mask    (4'b1111),
     .write_address ({merge_bin[0], merge_pair}),
@@ -185,6 +189,8 @@ module spc_merge
 
   spc_sram u_pi2 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable && merge_bin[1]),
     .write_mask    (4'b1111),
     .write_address ({merge_bin[0], merge_pair}),
@@ -196,6 +202,8 @@ module spc_merge
 
   spc_sram u_pi3 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable && merge_bin[1]),
     .write_mask    (4'b1111),
     .write_address ({merge_bin[0], merge_pair}),

@@ -77,13 +77,38 @@ module spc_phase (
 
   assign motion_select = record_pass;
 
-  always_ff @(posedge clk) begin
-    if (record_write) begin
-      entry_range_bin[record_slot] <= record_range_bin;
-      entry_curvature[record_slot] <= record_curvature;
-      entry_offset[record_slot]    <= motion_offset;
-      entry_rate[record_slot]      <= motion_rate;
+  // Each entry's fields have a clock gate of their own, opened by a header
+  // for that slot, so the 216 flops are clocked once a line.
+  logic [1:0] entry_write;
+  logic [1:0] entry_clock;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign entry_write[entry] = record_write && record_slot == entry;
+
+    spc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_write[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock[entry])
+    );
+
+    // Registers of their own, so that the entries are not read as a memory
+    logic [11:0] range_bin;
+    logic [31:0] curvature;
+    logic [31:0] offset;
+    logic [31:0] rate;
+
+    always_ff @(posedge entry_clock[entry]) begin
+      range_bin <= record_range_bin;
+      curvature <= record_curvature;
+      offset    <= motion_offset;
+      rate      <= motion_rate;
     end
+
+    assign entry_range_bin[entry] = range_bin;
+    assign entry_curvature[entry] = curvature;
+    assign entry_offset[entry]    = offset;
+    assign entry_rate[entry]      = rate;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,6 +363,8 @@ module spc_phase (
   // ==========================================================================
   spc_sram u_rt (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (rt_write_enable),
     .write_mask    (rt_write_mask),
     .write_address (rt_write_address),

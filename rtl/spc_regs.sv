@@ -8,6 +8,7 @@ module spc_regs
   // Control-port domain
   input  logic        aclk,
   input  logic        axi_rst_n,
+  input  logic        scan_en,
   input  logic        core_in_reset,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -255,18 +256,53 @@ module spc_regs
   assign enable = control_enable;
 
   // Motion terms
-  always_ff @(posedge aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      for (int pass = 0; pass < PASSES; pass++) begin
-        offset[pass] <= 32'd0;
-        rate[pass]   <= 32'd0;
-      end
-    end else if (register_write && motion_hit) begin
-      if (motion_is_rate)
-        rate[motion_index] <= merge_bytes(rate[motion_index], access_data, access_strobe);
+  // Each 32-bit term has a clock gate of its own, opened by a write of that
+  // term, so the 1,024 flops are clocked only when written. The strobes
+  // still select the bytes taken.
+  logic [PASSES-1:0] offset_write;
+  logic [PASSES-1:0] rate_write;
+  logic [PASSES-1:0] offset_clock;
+  logic [PASSES-1:0] rate_clock;
+
+  for (genvar pass = 0; pass < PASSES; pass++) begin : g_motion
+    assign offset_write[pass] = register_write && motion_hit && !motion_is_rate && motion_index == pass;
+    assign rate_write[pass]   = register_write && motion_hit && motion_is_rate && motion_index == pass;
+
+    spc_clock_gate u_offset_gate (
+      .clk       (aclk),
+      .enable    (offset_write[pass]),
+      .scan_en   (scan_en),
+      .gated_clk (offset_clock[pass])
+    );
+
+    spc_clock_gate u_rate_gate (
+      .clk       (aclk),
+      .enable    (rate_write[pass]),
+      .scan_en   (scan_en),
+      .gated_clk (rate_clock[pass])
+    );
+
+    // Each term is a register of its own, so that the terms are not read
+    // as one memory with 32 write ports.
+    logic [31:0] offset_term;
+    logic [31:0] rate_term;
+
+    always_ff @(posedge offset_clock[pass] or negedge axi_rst_n) begin
+      if (!axi_rst_n)
+        offset_term <= 32'd0;
       else
-        offset[motion_index] <= merge_bytes(offset[motion_index], access_data, access_strobe);
+        offset_term <= merge_bytes(offset_term, access_data, access_strobe);
     end
+
+    always_ff @(posedge rate_clock[pass] or negedge axi_rst_n) begin
+      if (!axi_rst_n)
+        rate_term <= 32'd0;
+      else
+        rate_term <= merge_bytes(rate_term, access_data, access_strobe);
+    end
+
+    assign offset[pass] = offset_term;
+    assign rate[pass]   = rate_term;
   end
 
   assign motion_offset = offset[motion_select];

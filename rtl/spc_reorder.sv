@@ -7,6 +7,7 @@ module spc_reorder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // West stream
   input  logic        in_valid,
@@ -273,6 +274,8 @@ module spc_reorder
 
   spc_sram u_rb0 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_mask    (4'hF),
     .write_address (bank0_write_address),
@@ -284,6 +287,8 @@ module spc_reorder
 
   spc_sram u_rb1 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_mask    (4'hF),
     .write_address (bank1_write_address),
