@@ -78,3 +78,105 @@ scan-sim-bad: $$(SCAN_DB)
 	test "$$(grep -cE '^chain [0-7] .* errors +0$$' $(SCAN_DIR)_broken/scan_sim.log)" -eq 7
 	grep -qx 'BENCH FAIL' $(SCAN_DIR)_broken/scan_sim.log
 	echo "scan shift fails as it should on chain $(SCAN_BROKEN) alone"
+
+# ============================================================================
+# Port traces of every bench run against release 1.1
+# ============================================================================
+
+PORT_TRACE_DIR     = build/spc/port_trace
+PORT_TRACE_RELEASE = a76fae5
+PORT_TRACE_SCRIPT  = $(PYTHON) scripts/port_trace.py
+PORT_TRACE_SIM     = timeout 300 $(SIM) sim --threads 1 --seed 1 \
+                     +define+FUNCTIONAL +define+UNIT_DELAY= \
+                     -v $(SCAN_KIT)/primitives.v -v $(SCAN_KIT)/sky130_fd_sc_hd.v \
+                     --top spc_port_trace
+
+# Sign-off's bench runs on the rtl/ and design.json of folder 2, traced
+# into folder 1. A run that fails leaves its exit status and log for the
+# comparison to report.
+define port_trace_runs
+	mkdir -p $(1)
+	$(PORT_TRACE_SCRIPT) filelist $(2)/design.json $(2) tests/port_trace/spc_port_trace.sv $(1)/files.f
+	$(PORT_TRACE_SCRIPT) runs design.json > $(1)/runs.txt
+	while read -r name plusargs; do \
+	  rm -rf $(1)/$$name; \
+	  mkdir -p $(1)/$$name; \
+	  $(PORT_TRACE_SIM) -f $(1)/files.f $$plusargs +trace=$(1)/$$name/trace.txt \
+	    < /dev/null > $(1)/$$name/sim.log 2>&1; \
+	  echo $$? > $(1)/$$name/status; \
+	done < $(1)/runs.txt
+endef
+
+.PHONY: port-traces port-traces-bad port-trace-release port-trace-working port-trace-late
+
+port-trace-release:
+	git cat-file -e '$(PORT_TRACE_RELEASE)^{commit}' 2>/dev/null \
+	  || { echo "port traces: commit $(PORT_TRACE_RELEASE) of release 1.1 is not in this clone" >&2; exit 1; }
+	rm -rf $(PORT_TRACE_DIR)/release_1_1
+	mkdir -p $(PORT_TRACE_DIR)/release_1_1/source
+	git archive $(PORT_TRACE_RELEASE) rtl design.json | tar -x -C $(PORT_TRACE_DIR)/release_1_1/source
+	$(call port_trace_runs,$(PORT_TRACE_DIR)/release_1_1,$(PORT_TRACE_DIR)/release_1_1/source)
+
+port-trace-working:
+	rm -rf $(PORT_TRACE_DIR)/working
+	$(call port_trace_runs,$(PORT_TRACE_DIR)/working,.)
+
+# The working RTL's port traces must match release 1.1's edge for edge.
+port-traces: port-trace-release port-trace-working
+	$(PORT_TRACE_SCRIPT) compare design.json $(PORT_TRACE_DIR)/release_1_1 $(PORT_TRACE_DIR)/working \
+	  | tee $(PORT_TRACE_DIR)/working.txt
+
+port-trace-late:
+	rm -rf $(PORT_TRACE_DIR)/late_write_response
+	mkdir -p $(PORT_TRACE_DIR)/late_write_response/source
+	cp -r rtl design.json $(PORT_TRACE_DIR)/late_write_response/source
+	$(PYTHON) tests/port_trace/late_write_response.py rtl/spc_regs.sv \
+	  $(PORT_TRACE_DIR)/late_write_response/source/rtl/spc_regs.sv
+	$(call port_trace_runs,$(PORT_TRACE_DIR)/late_write_response,$(PORT_TRACE_DIR)/late_write_response/source)
+
+# The same comparison with a register write's response one aclk cycle late
+# must fail on s_axi_bvalid alone, while the bench itself passes every run.
+PORT_TRACE_LATE = DIFFERS first at cycle [0-9]+, aclk edge: s_axi_bvalid 1 in release_1_1, 0 in late_write_response
+
+port-traces-bad: port-trace-release port-trace-late
+	! $(PORT_TRACE_SCRIPT) compare design.json $(PORT_TRACE_DIR)/release_1_1 $(PORT_TRACE_DIR)/late_write_response \
+	  | tee $(PORT_TRACE_DIR)/late_write_response.txt
+	grep -qE '^port traces FAIL: .* [1-9][0-9]* differ, 0 broken$$' $(PORT_TRACE_DIR)/late_write_response.txt
+	grep -qE '^run [^ ]+: $(PORT_TRACE_LATE)$$' $(PORT_TRACE_DIR)/late_write_response.txt
+	! grep -E '^run [^ ]+: (DIFFERS|BROKEN)' $(PORT_TRACE_DIR)/late_write_response.txt \
+	  | grep -vE '^run [^ ]+: $(PORT_TRACE_LATE)$$'
+	echo "port traces fail as they should on a write response one aclk cycle late"
+
+# ============================================================================
+# SRAM wrapper port clock gates, design review case G1
+# ============================================================================
+
+SRAM_GATE_DIR = build/spc/sram_gate
+SRAM_GATE_SIM = timeout 300 $(SIM) sim --threads 1 --seed 1 --timescale 1ns/1ps \
+                +define+FUNCTIONAL +define+UNIT_DELAY= \
+                -v $(SCAN_KIT)/primitives.v -v $(SCAN_KIT)/sky130_fd_sc_hd.v \
+                rtl/spc_clock_gate.sv tb/sram_model.v tests/sram_gate/spc_sram_gate_tb.sv \
+                --top spc_sram_gate_tb
+
+.PHONY: sram-gate-case sram-gate-case-bad
+
+# Every read after each idle gap must give the word written, with no
+# unknown bit.
+sram-gate-case:
+	mkdir -p $(SRAM_GATE_DIR)
+	$(SRAM_GATE_SIM) rtl/spc_sram.sv > $(SRAM_GATE_DIR)/sram_gate.log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR|sram gate)' $(SRAM_GATE_DIR)/sram_gate.log; tail -5 $(SRAM_GATE_DIR)/sram_gate.log; exit 1; }
+	grep -v '^poppy: warning' $(SRAM_GATE_DIR)/sram_gate.log | tail -n 1 | grep '^sram gate case PASS'
+
+# Port 0 clocked by write_enable alone keeps the last write registered in
+# the macro, so a later read of that word must come back unknown.
+sram-gate-case-bad:
+	mkdir -p $(SRAM_GATE_DIR)/bad
+	sed -E 's/^(\s*assign\s+write_clock_enable\s*=\s*)write_enable\s*\|\s*write_last\s*;/\1write_enable;/' \
+	  rtl/spc_sram.sv > $(SRAM_GATE_DIR)/bad/spc_sram.sv
+	! cmp -s rtl/spc_sram.sv $(SRAM_GATE_DIR)/bad/spc_sram.sv
+	grep -qE '^\s*assign\s+write_clock_enable\s*=\s*write_enable;' $(SRAM_GATE_DIR)/bad/spc_sram.sv
+	! $(SRAM_GATE_SIM) $(SRAM_GATE_DIR)/bad/spc_sram.sv > $(SRAM_GATE_DIR)/bad/sram_gate.log 2>&1
+	grep -m 5 -E '^FAIL read of unknown data' $(SRAM_GATE_DIR)/bad/sram_gate.log
+	grep -q '^sram gate case FAIL' $(SRAM_GATE_DIR)/bad/sram_gate.log
+	echo "the SRAM gate case fails as it should with port 0 gated by write_enable alone"

@@ -37,14 +37,6 @@ endef
 $(SYNTH_DIR)/spc.v: $(call content,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC))
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL))
 
-# $(call synthesize_cells,TOP,LIBERTY,NETLIST,SOURCE): a small module mapped
-# onto the cells of one Liberty file alone
-define synthesize_cells
-	$(SYNTH) --run-record $(3).json --top $(1) --lib $(2) -o $(3) $(4) > $(3).log 2>&1 \
-	    || { tail -20 $(3).log; rm -f $(3); exit 1; }
-	grep 'FLOW-040' $(3).log
-endef
-
 # Cells by unit, from a run that keeps each module as a group of cells
 synth-units: $(SYNTH_RTL) $(SYNTH_SDC)
 	rm -rf $(UNITS_DIR)

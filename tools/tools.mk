@@ -21,8 +21,3 @@ PNR_ROUTE_REPAIR_ARGS ?= -few_cells
 
 # Warnings of the router that the check of the hand-off views allows
 VIEW_WARNINGS ?= tools/view_warnings.txt
-
-# Detailed route options of this router alone for the ECO route: antennas
-# mended by bridges only, and routing without timing, since with timing it
-# also tries repeaters on them
-PNR_ECO_ROUTE_ARGS ?= -bridge_antennas -no_timing
