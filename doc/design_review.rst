@@ -294,3 +294,62 @@ P8    Later revisions find the lanes in  question  The specification says the la
       no-lanes case rests on an older              layers; the base outline's ECO is     ECO built again in run 030
       run                                          built again with the present flow
 ====  =================================  ========  ====================================  ==========================
+
+Review of Revision 1.2
+======================
+
+The power plan of revision 1.2, with its clock gates and the revised clock
+structure (the Samarium-SPC Specification, sections Power, Clock Structure
+and Revision 1.2), was given to a reviewer with only the requirements, the
+revised specification and the interface specification. Cases G1 to G5 were
+found in the plan before the review, cases R1 to R6 by the review. Runs 033
+and 034 are the revision's layouts and its release run.
+
+====  =================================  ========  ====================================  ==========================
+Case  Failing case                       Severity  Fix                                   Covered by
+====  =================================  ========  ====================================  ==========================
+G1    Port 0 gated by its select alone   serious   Each port-0 gate opens for one more   Bench runs on RTL and
+      keeps the last write registered,             edge after every write; the flop is   netlist (sign-off
+      and the macro then flags any                 set by the core reset                 ``bench``, ``gatesim``);
+      later read of that word as a                                                       ``make sram-gate-case``,
+      collision (TABLE word 63, RB                                                       seen to fail with the
+      pairs 127 and 255)                                                                 select alone
+G2    The bench checks the control port  minor     Every port of every bench run is      ``make port-traces``,
+      by handshake only, so a response             compared cycle by cycle with the      seen to fail on a write
+      one cycle late passes                        RTL of release 1.1                    response one cycle late
+G3    Gating the motion terms per byte   minor     One gate per 32-bit term, byte merge  Run 033: utilization
+      lane removes their byte merge and            kept; area estimated per saving       of both outlines
+      takes both outlines below their
+      utilization bands
+G4    A gate-enable mutant that no port  minor     A survivor is listed only when the    Sign-off ``mutants``: no
+      can see would be listed while the            mutant bars fail; an open enable is   survivor
+      release allows nothing open                  found by the gate-activity check
+G5    Class figures overlap, and the     minor     Estimates per instance from the       ``scripts/power_analysis.py``,
+      large repair inverters take only             power check's instance table          run 032
+      1.57 mW
+R1    Within 0.6 ns of skew, a port-1    rejected  None: the macro model judges a        Sign-off ``gatesim`` on
+      read edge could come before the              collision at port 1's falling edge,   the final netlists
+      port-0 edge that clears a held               half a period after both rising
+      write                                        edges, and release 1.1 had the same
+                                                   window
+R2    6 mW per SRAM counted beside the   rejected  None: sign-off adds the 6 mW of the   Sign-off ``power`` and
+      view's clock-pin power, and the              limits to each macro's Liberty        ``ir``, runs 032 and 033
+      drop might take one and not the              power and takes that total for the
+      other                                        drop analysis alike
+R3    The gate-activity allowance of     serious   The allowance is the core reset's     ``tests/power_analysis_bad.sh``,
+      four reset edges fails a correct             cycles on the workload with three     seen to fail on a port
+      layout, and a missing edge after             more, and a port-0 clock with fewer   clock on every cycle and
+      a write passes                               edges than its selects and bursts     on one without its edge
+                                                   fails                                 after each write
+R4    The line-record gate's enable      minor     Sign-off times every gate's enable    Sign-off ``slack`` of
+      has no stated timing budget                  (gating setup and hold) at both       run 033 
+                                                   corners
+R5    The RB1 port-0 gate has no row     minor     A gate over a macro goes out through  Tree-stage report of run
+      beside its pin                               the nearest face that has rows, and   033: every SRAM clock pin
+                                                   the tree stage fails any SRAM clock   within 0.3 ns;
+                                                   pin more than 0.3 ns from the mean    sign-off ``electrical``
+R6    The shorter outline's area         rejected  None: the headroom counts from the    Floorplan check of runs
+      headroom is 5,800 um2, not 7,100             floorplan check's 47.86% of release   030 and 033
+                                                   1.1 (run 030); 47.7% is the cell
+                                                   area of an older table
+====  =================================  ========  ====================================  ==========================
