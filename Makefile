@@ -6,16 +6,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# Layouts: the base layers of each outline, and the revision 1.1 ECO made on
-# them, which is the release. Each has its own folder and sign-off name.
-SIGNOFF_NAME_base      = spc
-SIGNOFF_NAME_short     = spc_short
-SIGNOFF_NAME_base_eco  = spc_eco
-SIGNOFF_NAME_short_eco = spc_short_eco
-RELEASE_LAYOUTS       := base_eco short_eco
+# Layouts: one in each outline, from the same netlist, each with its own
+# folder and sign-off name
+SIGNOFF_NAME_base   = spc
+SIGNOFF_NAME_short  = spc_short
+RELEASE_LAYOUTS    := base short
 
 # The outline of a layout, and the layout of the same kind in each outline
-outline_of    = $(patsubst %_eco,%,$(1))
+outline_of    = $(1)
 base_layout   = $(patsubst short%,base%,$(1))
 short_layout  = $(patsubst base%,short%,$(1))
 
@@ -25,7 +23,6 @@ include tools/synth.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/route.mk
-include flow/revision.mk
 
 SIGNOFF     ?= signoff
 PYTHON      ?= python3
@@ -34,21 +31,23 @@ SIGNOFF_OUT  = build/signoff
 # The hand-off rules name sign-off reports in their prerequisites
 include flow/handoff.mk
 
-.PHONY: test model-test cases cases-check function early signoff signoff-base-layers \
+.PHONY: test model-test cases cases-check function early signoff pin-reference compare-pins-release \
         signoff-scripts check_final picture integration-figures integration-figures-bad \
-        rebuild-check rebuild-check-bad paths paths-bad sram-hold sram-hold-bad
+        rebuild-check rebuild-check-bad paths paths-bad sram-hold sram-hold-bad power-analysis power-analysis-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The reference model and its cases, the RTL and bench under sign-off with
-# coverage and mutants, the four-state reset check, then synthesis and the
+# coverage and mutants, the four-state reset check, the port traces of every
+# bench run against release 1.1, the SRAM port gate case, then synthesis and the
 # base outline through placement with equivalence, the early sign-off of the
 # placed database, the floorplan check, the scan shift simulation and the
 # rebuild check. Each project check also runs once on its bad input, where it
 # must fail.
-test: model-test cases-check function xcheck xcheck-bad synth equiv flow_ci \
-      early check_floorplan_rotated check_floorplan_spares scan-sim scan-sim-bad paths-bad rebuild-check rebuild-check-bad
+test: model-test cases-check function xcheck xcheck-bad port-traces port-traces-bad sram-gate-case sram-gate-case-bad \
+      synth equiv flow_ci early check_floorplan_rotated check_floorplan_spares scan-sim scan-sim-bad paths-bad \
+      rebuild-check rebuild-check-bad
 	@echo "all checks passed"
 
 # ----------------------------------------------------------------------------
@@ -71,30 +70,24 @@ cases-check: cases
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
-	$(SIGNOFF) run signoff/spc_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run signoff/spc.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
-# The placed base layers, against the RTL of release 1.0 that they hold
-early: $(DESIGN_DIR)/base/3_place.def base-release
+# The placed base outline
+early: $(DESIGN_DIR)/base/3_place.def
 	$(SIGNOFF) run signoff/spc.toml --early $< --out $(SIGNOFF_OUT)/early
 
-# The release: both outlines' base layers from the RTL of release 1.0, their
-# checksums against those signed off, the revision 1.1 ECO on each, and the
-# sign-off command on each ECO layout. Then the project's own checks of those
-# layouts: the floorplan targets, the pin comparison, the scan shift
-# simulation, the four-state check, the integration figures, the worst paths
-# and the SRAM hold slack. The checks start once both layouts are signed off,
-# so that make -j2 builds and signs off the two outlines side by side.
+# The release: both outlines from the synthesized netlist, and the sign-off
+# command on each layout. Then the project's own checks of those layouts: the
+# floorplan targets, the pin comparison, the scan shift simulation, the
+# four-state check, the integration figures, the power analysis, the worst
+# paths and the SRAM hold slack. The checks start once both layouts are
+# signed off, so that make -j2 builds and signs off the two outlines side by
+# side.
 signoff:
-	$(MAKE) eco-layouts
 	$(MAKE) $(foreach layout,$(RELEASE_LAYOUTS),signoff-$(layout))
 	$(MAKE) signoff-scripts
 
-# The base layers alone, against release 1.0's RTL and bench
-signoff-base-layers: signoff-base signoff-short
-
-signoff-base signoff-short: base-release
-
-signoff-base_eco signoff-short_eco: $(SYNTH_DIR)/spc.v
+signoff-base signoff-short: $(SYNTH_DIR)/spc.v
 
 signoff-%: $(DESIGN_DIR)/%/final.gds
 	$(SIGNOFF) run signoff/$(SIGNOFF_NAME_$*).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$*)
@@ -106,14 +99,16 @@ define layout_checks
 	  SCAN_CHAINS=$(DESIGN_DIR)/$(call outline_of,$(1))/reports/scan_chains.txt
 	$(MAKE) integration-figures OUTLINE=$(1)
 	$(MAKE) sram-hold OUTLINE=$(1)
+	$(MAKE) power-analysis OUTLINE=$(1)
 endef
 
-signoff-scripts: compare_pins xcheck base-layers-check base-layers-check-bad
-	$(call layout_checks,base_eco)
-	$(call layout_checks,short_eco)
-	$(MAKE) integration-figures-bad OUTLINE=base_eco
+signoff-scripts: compare_pins compare-pins-release xcheck
+	$(call layout_checks,base)
+	$(call layout_checks,short)
+	$(MAKE) integration-figures-bad OUTLINE=base
+	$(MAKE) power-analysis-bad OUTLINE=base
 	$(MAKE) paths
-	$(MAKE) sram-hold-bad OUTLINE=base_eco
+	$(MAKE) sram-hold-bad OUTLINE=base
 
 # Hold slack at the SRAM input pins at the slow and fast corners, each in a
 # session of its own with sign-off's parasitics
@@ -153,11 +148,29 @@ paths-bad: scripts/worst_paths.py
 check_final: $(RUN_DIR)/final.def scripts/check_floorplan.tcl scripts/scan_trace.tcl
 	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
 	RUN_DIR=$(RUN_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(call outline_of,$(OUTLINE)) PLACED_DEF=$< CHECK_STAGE=final \
-	  SPARE_USE=$(if $(filter %_eco,$(OUTLINE)),any,none) \
+	  SPARE_USE=none \
 	  CHECK_REPORT=$(RUN_DIR)/reports/final_check.txt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/final_check.log 2>&1 \
 	  || { cat $(RUN_DIR)/reports/final_check.txt; exit 1; }
 	cat $(RUN_DIR)/reports/final_check.txt
+
+# ----------------------------------------------------------------------------
+# Pins of release 1.1
+# ----------------------------------------------------------------------------
+# The die and pins of each outline in release 1.1, cut from the final DEFs of
+# its layouts (commit a76fae5) by `make pin-reference RELEASE_DEF=DEF
+# PIN_REFERENCE=FILE`. Every layout must keep them exactly.
+PIN_REFERENCE_base  = signoff/release_1_1_pins_base.def
+PIN_REFERENCE_short = signoff/release_1_1_pins_short.def
+
+pin-reference:
+	{ echo "# Die and pins of release 1.1, cut from $(notdir $(RELEASE_DEF)) (sha256 $$(sha256sum < $(RELEASE_DEF) | cut -c1-8)) by make pin-reference"; \
+	  awk '/^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) /; /^PINS /,/^END PINS/' $(RELEASE_DEF); \
+	  echo "END DESIGN"; } > $(PIN_REFERENCE)
+
+compare-pins-release: scripts/compare_pins.tcl
+	$(foreach layout,$(RELEASE_LAYOUTS),$(TCLSH) scripts/compare_pins.tcl -same $(PIN_REFERENCE_$(layout)) \
+	  $(DESIGN_DIR)/$(layout)/final.def | tee $(DESIGN_DIR)/$(layout)/reports/pin_comparison_release_1_1.txt;)
 
 # ----------------------------------------------------------------------------
 # Integration figures
@@ -213,19 +226,39 @@ integration-figures-bad: $(INTEGRATION_SCRIPTS)
 	  bash tests/integration_figures_bad.sh
 
 # ----------------------------------------------------------------------------
+# Power analysis
+# ----------------------------------------------------------------------------
+# Sign-off's workload power of one layout by class, unit and clock gate, the
+# cycles in which each SRAM port is selected, and the gate-activity check: no
+# SRAM clock pin may have more edges than its port's selected cycles, one
+# edge per write burst on port 0 and four for the reset.
+POWER_FOLDER = $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(OUTLINE))
+
+power-analysis: scripts/power_analysis.py
+	mkdir -p $(RUN_DIR)/reports
+	$(PYTHON) scripts/power_analysis.py $(POWER_FOLDER) $(RUN_DIR)/final.def --require-sram-gating \
+	  --output $(RUN_DIR)/reports/power_analysis.txt > $(RUN_DIR)/reports/power_analysis.log 2>&1 \
+	  || { tail -20 $(RUN_DIR)/reports/power_analysis.log; exit 1; }
+	sed -n '/^1\. Power by class/,/^total/p' $(RUN_DIR)/reports/power_analysis.txt
+
+# The analysis must fail on an SRAM port clock that runs every cycle, on a
+# power table line cut short, on a missing select pin and on a wrong total.
+power-analysis-bad: scripts/power_analysis.py tests/power_analysis_bad.sh
+	FOLDER=$(POWER_FOLDER) DEF=$(RUN_DIR)/final.def WORK=$(RUN_DIR)/power_analysis PYTHON=$(PYTHON) \
+	  bash tests/power_analysis_bad.sh
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# The small pictures in the README, from the final DEF of each outline's
-# ECO layout, with the spare cells that the ECO uses marked:
-# `make picture` (base) and `make picture PICTURE_LAYOUT=short_eco`
-PICTURE_LAYOUT ?= base_eco
+# The small pictures in the README, from the final DEF of each outline:
+# `make picture` (base) and `make picture PICTURE_LAYOUT=short`
+PICTURE_LAYOUT ?= base
 PICTURE_DIR     = $(DESIGN_DIR)/$(PICTURE_LAYOUT)
 
 picture: $(PICTURE_DIR)/final.def scripts/layout_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< VIEWS_DIR=$(VIEWS_DIR) RESOLUTION=3.0 \
-	  MARK_CELLS=$(PICTURE_DIR)/eco_cells.txt \
-	  PNG_OUT=doc/images/spc_$(PICTURE_LAYOUT:_eco=).png openroad -no_init -exit scripts/layout_picture.tcl \
+	  PNG_OUT=doc/images/spc_$(PICTURE_LAYOUT).png openroad -no_init -exit scripts/layout_picture.tcl \
 	  > $(PICTURE_DIR)/logs/picture.log 2>&1 || { tail -5 $(PICTURE_DIR)/logs/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------

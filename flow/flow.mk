@@ -5,8 +5,7 @@
 DESIGN      ?= spc
 BUILD       ?= build
 OUTLINE     ?= base
-# The layouts' base layers hold the netlist of release 1.0 (flow/revision.mk)
-NETLIST     ?= $(BUILD)/$(DESIGN)/synth_base/$(DESIGN).v
+NETLIST     ?= $(SYNTH_DIR)/$(DESIGN).v
 SDC         ?= constraints/$(DESIGN)_func.sdc
 VIEWS_DIR   ?= $(BUILD)/$(DESIGN)/views
 

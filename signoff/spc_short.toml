@@ -1,15 +1,13 @@
 # ============================================================================
-# spc_short.toml  Sign-off configuration, base layers of the shorter outline
+# spc_short.toml  Sign-off configuration, shorter outline
 # ============================================================================
-# The base layers hold the spare cells and the function of release 1.0, so
-# they are judged against the RTL and bench of that release.
 
 include = ["signoff/spc.limits.toml", "signoff/spc_block.toml", "signoff/spc_outline_short.toml"]
 name    = "spc_short"
-design  = "design_base.json"
+design  = "design.json"
 
 [files]
-synth = "build/spc/synth_base/spc.v"
+synth = "build/spc/synth/spc.v"
 def   = "build/spc/short/final.def"
 gds   = "build/spc/short/final.gds"
 
@@ -22,6 +20,6 @@ gds   = "build/spc/short/final.gds"
 # every flip-flop that the scan swap turns into its scan twin, and every scan
 # connection, which is stitched by location in each outline.
 [frozen]
-start  = "build/spc/synth_base/spc.v"
+start  = "build/spc/synth/spc.v"
 keep   = ["ports"]
 reason = "the shorter outline is a second implementation of the netlist of the base outline"
