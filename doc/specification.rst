@@ -713,12 +713,15 @@ their 32 gates.
 An SRAM port's gate is a leaf of the register tree, so its pin would arrive
 one gate delay after the registers that launch into the SRAM, and the hold
 margin into the macro would shrink by as much. Each gate is therefore placed
-beside the clock pin that it drives, before the trees are built, so that its
-output wire is a few microns long. Once the trees are built, the gate's clock
-input is moved one tree level up for as long as that brings the SRAM pin
-nearer the mean register arrival of ``clk`` at the slow corner, and a tree
-buffer left without a load is removed. Every SRAM clock pin must then lie
-within 0.3 ns of that mean at the slow and fast corners, or the stage fails. Buffers are added
+within 60 um of the clock pin that it drives in x and in y before the trees
+are built, out through the nearest face of the macro that has rows beyond
+it, and is kept in that place and size by the repairs. Once the trees are
+built, any tree buffer between a gate and its pin is removed, and the gate's
+clock input is moved one tree level up for as long as that brings the SRAM
+pin nearer the mean register arrival of ``clk`` at the slow corner; a tree
+buffer left without a load is removed. The moves are made again after the
+timing repair. Every SRAM clock pin must then lie within 0.3 ns of that mean
+at the slow and fast corners, or the stage fails. Buffers are added
 below the mux until the mean register arrivals of the two clocks at the slow
 corner are closest, since every path between the domains is timed as a
 synchronous path. The mux is kept as one cell, so that in scan mode every

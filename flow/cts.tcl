@@ -157,6 +157,61 @@ $mux_test disconnect
 set_dont_touch [get_cells u_axi_clock_mux.u_cell]
 
 # ----------------------------------------------------------------------------
+# SRAM clock gate places
+# ----------------------------------------------------------------------------
+# Each SRAM port's clock gate is brought within 60 um of the clock pin that
+# it drives in x and in y, so that its output wire is short and the pin's
+# arrival follows the gate's place in the tree. Placement had put some gates
+# by their enable logic, up to 1.3 mm from the pin, and those pins arrived
+# up to 0.66 ns late. A gate put on its pin itself took the corner above PI2
+# in the shorter outline, where the control port's wires enter the core,
+# and global routing overflowed there on 49 edges.
+set gate_reach [expr {60 * $dbu}]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} { continue }
+  set wrapper [string range [$inst getName] 0 end-[string length .u_macro]]
+  foreach {pin_name gate_name} {clk0 u_write_gate clk1 u_read_gate} {
+    set gate [$block findInst $wrapper.$gate_name.u_cell]
+    if {$gate eq "NULL"} { error "no clock gate $wrapper.$gate_name.u_cell for [$inst getName]/$pin_name" }
+    set pin_box [[$inst findITerm $pin_name] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_x [expr {min(max($gate_x, $pin_x - $gate_reach), $pin_x + $gate_reach)}]
+    set gate_y [expr {min(max($gate_y, $pin_y - $gate_reach), $pin_y + $gate_reach)}]
+
+    # A point over the macro goes out through the face nearest the pin that
+    # has rows beyond it, since the legalizer had taken one such gate 560 um
+    # round the macro.
+    set macro_box [$inst getBBox]
+    set clear [expr {round(4 * $dbu)}]
+    if {$gate_x > [$macro_box xMin] - $clear && $gate_x < [$macro_box xMax] + $clear
+        && $gate_y > [$macro_box yMin] - $clear && $gate_y < [$macro_box yMax] + $clear} {
+      set faces {}
+      foreach {face distance x y} [list \
+          west  [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $clear}] $gate_y \
+          east  [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $clear}] $gate_y \
+          south [expr {$pin_y - [$macro_box yMin]}] $gate_x [expr {[$macro_box yMin] - $clear}] \
+          north [expr {[$macro_box yMax] - $pin_y}] $gate_x [expr {[$macro_box yMax] + $clear}]] {
+        if {$x > [$core_area xMin] && $x < [$core_area xMax] && $y > [$core_area yMin] && $y < [$core_area yMax]} {
+          lappend faces [list $distance $x $y]
+        }
+      }
+      lassign [lindex [lsort -real -index 0 $faces] 0] distance gate_x gate_y
+    }
+    $gate setLocation $gate_x $gate_y
+    lappend sram_gates [list $gate "[$inst getName]/$pin_name"]
+  }
+}
+detailed_placement
+
+foreach entry $sram_gates {
+  [lindex $entry 0] setPlacementStatus FIRM
+}
+puts "SRAM clock gates: [llength $sram_gates] placed within 60 um of their pins"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -204,6 +259,96 @@ puts [format "tree balance: %d buffers below the AXI clock mux, mean arrival at 
   [llength $delays] $core_mean [mean_clock_arrival s_axi_aclk slow]]
 
 # ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin hangs behind its port's clock gate, which the tree
+# builder takes as a leaf of the register tree, so the pin arrives one gate
+# delay after the registers that launch into it and hold into the SRAM
+# shrinks by as much. Each gate's clock input is moved one tree level up for
+# as long as that brings its pin nearer the mean register arrival of clk at
+# the slow corner.
+
+# Mean of the early and late rising arrival of a clock at a pin
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# A tree buffer left without a load is removed. The gates are kept from
+# repair, since it had taken one down to drive strength 1 on a long wire,
+# and are released for the moves alone.
+proc balance_sram_gates {mean} {
+  global block sram_gates
+  set moves 0
+  set lone_buffers 0
+  foreach entry $sram_gates {
+    lassign $entry gate sram_pin_name
+    set sram_pin [get_pins $sram_pin_name]
+    set gate_clock [$gate findITerm CLK]
+    unset_dont_touch [get_cells [$gate getName]]
+    set offset [expr {[clock_arrival $sram_pin clk slow] - $mean}]
+    while {$offset > 0} {
+      set driver [[$gate_clock getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [$driver getInst] eq [$block findInst clk_root]} { break }
+      set old_net [$gate_clock getNet]
+      set upper_net [[[$driver getInst] findITerm A] getNet]
+      $gate_clock disconnect
+      $gate_clock connect $upper_net
+      estimate_parasitics -placement
+      set new_offset [expr {[clock_arrival $sram_pin clk slow] - $mean}]
+      if {abs($new_offset) >= abs($offset)} {
+        $gate_clock disconnect
+        $gate_clock connect $old_net
+        estimate_parasitics -placement
+        break
+      }
+      incr moves
+      set offset $new_offset
+
+      if {[$old_net getITermCount] == 1} {
+        set lone [$driver getInst]
+        foreach iterm [$lone getITerms] { $iterm disconnect }
+        odb::dbInst_destroy $lone
+        odb::dbNet_destroy $old_net
+        incr lone_buffers
+        estimate_parasitics -placement
+      }
+    }
+    set_dont_touch [get_cells [$gate getName]]
+    puts [format "SRAM clock gate %-40s %+.3f ns at the slow corner" [$gate getName] $offset]
+  }
+  puts "SRAM clock gates: [llength $sram_gates] gates, $moves moves one tree level up, $lone_buffers buffers left without a load removed"
+}
+
+# The tree builder put a clkbuf_16 between some gates and their one SRAM pin,
+# 0.27 ns at the slow corner. The gates stand by their pins, so these are
+# taken out.
+set gate_buffers {}
+foreach entry $sram_gates {
+  set nets [list [[[lindex $entry 0] findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load getIoType] eq "INPUT" && [is_buffer $load_inst]} {
+        lappend gate_buffers [$load_inst getName]
+        lappend nets [[$load_inst findITerm X] getNet]
+      }
+    }
+  }
+}
+if {[llength $gate_buffers] > 0} {
+  remove_buffers [get_cells $gate_buffers]
+  estimate_parasitics -placement
+}
+puts "SRAM clock gates: [llength $gate_buffers] tree buffers between gates and SRAM pins removed"
+
+balance_sram_gates $core_mean
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 read_modes
@@ -229,6 +374,10 @@ repair_timing -recover_power 100 -setup_margin 0.0 -hold_margin 0.1
 detailed_placement
 estimate_parasitics -placement
 
+# Repair moved two SRAM clock pins of the shorter outline 0.22 ns later, so
+# the gates are balanced once more against the repaired tree.
+balance_sram_gates [mean_clock_arrival clk slow]
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -238,15 +387,6 @@ proc scene_slack {scene side} {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
-}
-
-# Mean of the early and late rising arrival of a clock at a pin
-proc clock_arrival {pin clock scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising arrival of $clock at [get_full_name $pin] in scene $scene"
-  }
-  return [expr {($early + $late) / 2.0}]
 }
 
 # The SRAM clock pins must arrive within 0.3 ns of the mean register arrival
