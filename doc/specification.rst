@@ -714,8 +714,12 @@ An SRAM port's gate is a leaf of the register tree, so its pin would arrive
 one gate delay after the registers that launch into the SRAM, and the hold
 margin into the macro would shrink by as much. Each gate is therefore placed
 within 60 um of the clock pin that it drives in x and in y before the trees
-are built, out through the nearest face of the macro that has rows beyond
-it, and is kept in that place and size by the repairs. Once the trees are
+are built, out through the nearest face of the macro that lies inside the
+core, and is kept in that place and size by the repairs. A gate that the
+legalizer leaves more than 150 um from its pin, where no row lies near it
+(beside the upper end of RB1 on the core's west edge), gets drive strength
+4, since at strength 2 that pin's slew reached 0.503 ns against its limit of
+0.5 ns (run 033). Once the trees are
 built, any tree buffer between a gate and its pin is removed, and the gate's
 clock input is moved one tree level up for as long as that brings the SRAM
 pin nearer the mean register arrival of ``clk`` at the slow corner; a tree

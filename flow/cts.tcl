@@ -182,8 +182,8 @@ foreach inst [$block getInsts] {
     set gate_y [expr {min(max($gate_y, $pin_y - $gate_reach), $pin_y + $gate_reach)}]
 
     # A point over the macro goes out through the face nearest the pin that
-    # has rows beyond it, since the legalizer had taken one such gate 560 um
-    # round the macro.
+    # lies inside the core, since the legalizer had taken one such gate
+    # 560 um round the macro.
     set macro_box [$inst getBBox]
     set clear [expr {round(4 * $dbu)}]
     if {$gate_x > [$macro_box xMin] - $clear && $gate_x < [$macro_box xMax] + $clear
@@ -201,15 +201,30 @@ foreach inst [$block getInsts] {
       lassign [lindex [lsort -real -index 0 $faces] 0] distance gate_x gate_y
     }
     $gate setLocation $gate_x $gate_y
-    lappend sram_gates [list $gate "[$inst getName]/$pin_name"]
+    lappend sram_gates [list $gate "[$inst getName]/$pin_name" $pin_x $pin_y]
   }
 }
 detailed_placement
 
+# Where no row lies near the pin, as beside the upper end of RB1 on the
+# core's west edge, the gate drives a long wire, and at drive strength 2 that
+# pin's slew was 0.503 ns against its 0.5 ns limit. Such a gate gets drive
+# strength 4.
+set long_reach [expr {150 * $dbu}]
+set strong_gates 0
+foreach entry $sram_gates {
+  lassign $entry gate sram_pin_name pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  if {abs($gate_x - $pin_x) + abs($gate_y - $pin_y) > $long_reach} {
+    replace_cell [get_cells [$gate getName]] sky130_fd_sc_hd__sdlclkp_4
+    incr strong_gates
+  }
+}
+detailed_placement
 foreach entry $sram_gates {
   [lindex $entry 0] setPlacementStatus FIRM
 }
-puts "SRAM clock gates: [llength $sram_gates] placed within 60 um of their pins"
+puts "SRAM clock gates: [llength $sram_gates] placed by their pins, $strong_gates of them more than 150 um away at drive strength 4"
 
 # ----------------------------------------------------------------------------
 # Clock trees

@@ -39,12 +39,12 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
 # route ended one track over on one edge at the mouth of the west channel,
 # and detailed routing then finished with no violation; with the response
 # cluster added it ended 14 edges over, one track each, at the two ends of
-# the west channel (run 025). With the clock gates of revision 1.2 it ended
-# 33 edges over, at the corner above PI2 and at PI2's south-west corner, and
-# detailed routing again finished with no violation (run 033). More than 40
-# such edges stop the stage. The router writes the report only when some
-# edge is over.
-set overflow_limit 40
+# the west channel (run 025). More than twenty such edges stop the stage.
+# A trial of revision 1.2 whose SRAM gates still had tree buffers behind them
+# ended 33 edges over, at the corner above PI2 and at its south-west corner,
+# and detailed routing closed them too; its layout ends 4 over (run 033).
+# The router writes the report only when some edge is over.
+set overflow_limit 20
 set congestion_report $run_dir/reports/5_congestion.rpt
 file delete -force $congestion_report
 global_route {*}$global_route_options -allow_congestion -congestion_report_file $congestion_report
