@@ -724,8 +724,14 @@ built, any tree buffer between a gate and its pin is removed, and the gate's
 clock input is moved one tree level up for as long as that brings the SRAM
 pin nearer the mean register arrival of ``clk`` at the slow corner; a tree
 buffer left without a load is removed. The moves are made again after the
-timing repair. Every SRAM clock pin must then lie within 0.3 ns of that mean
-at the slow and fast corners, or the stage fails. Buffers are added
+timing repair, and after the leaves of the stream ports' registers are
+moved up the tree where they come more than 0.15 ns after the mean (the west
+input registers of the shorter outline came 0.59 ns late). Every SRAM read
+clock must then lie within 0.3 ns of that mean at the slow and fast corners,
+and every write clock from 0.3 ns before to 0.5 ns after it, or the stage
+fails. A write port launches nothing, so a later write clock costs only hold
+margin on the port's inputs, which hold repair restores and the SRAM hold
+check measures. Buffers are added
 below the mux until the mean register arrivals of the two clocks at the slow
 corner are closest, since every path between the domains is timed as a
 synchronous path. The mux is kept as one cell, so that in scan mode every
