@@ -12,7 +12,7 @@
 # 250 um away, and ended 2.56 ns short.
 #
 # This stage therefore works in place. Each driver of a pin whose slew at
-# the slow corner is over 0.44 ns (the limit less 12%) takes the smallest
+# the slow corner is over 0.40 ns (the limit less 20%) takes the smallest
 # size of its kind that at least doubles its drive, or the largest there
 # is, or the largest below that which keeps it within 20 um; a long net of
 # two or three pins whose driver cannot grow gets one buffer on its route.
@@ -50,7 +50,9 @@ source $flow_dir/scenes.tcl
 source $flow_dir/route_close.tcl
 
 set block [ord::get_db_block]
-set slew_target   0.44
+# In the shorter outline of revision 1.2 a repeater's input read 0.41 ns
+# here and 0.503 ns at sign-off, on 450 um of wire (run 033).
+set slew_target   0.40
 set setup_margin  0.08
 set pass_limit    3
 
