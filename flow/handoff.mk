@@ -144,9 +144,14 @@ define handoff_bad_inputs
 	PYTHON=$(PYTHON) REPORT=$(SIGNOFF_REPORT) WORK=$(HANDOFF_WORK) bash tests/signoff_summary_stale.sh
 	sed '0,/\.Y(\([^)]*\))/s//.Y(\1_moved)/' $(HANDOFF_DIR)/spc.v > $(HANDOFF_WORK)/moved_pin.v
 	! cmp -s $(HANDOFF_DIR)/spc.v $(HANDOFF_WORK)/moved_pin.v
-	! cmp -s $(HANDOFF_WORK)/signed_off.v $(HANDOFF_WORK)/moved_pin.v
+	! cmp -s <($(call canonical_netlist,$(HANDOFF_WORK)/signed_off.v)) <($(call canonical_netlist,$(HANDOFF_WORK)/moved_pin.v))
 	@echo "netlist comparison fails on a netlist with one output moved, as it must"
 endef
+
+# Wire declarations come in the order of the database's nets, which differs
+# between a database and its DEF once the tree stage has removed nets, so
+# each netlist is compared with its declarations sorted.
+canonical_netlist = { grep -v '^ wire ' $(1); grep '^ wire ' $(1) | LC_ALL=C sort; }
 
 # The netlist of the signed-off DEF, written as the hand-off netlist is
 $(HANDOFF_WORK)/signed_off.v: $(call content,$(RUN_DIR)/final.def flow/handoff_netlist.tcl flow/handoff_cells.tcl)
@@ -171,7 +176,8 @@ handoff-check: $(SLACK_FILES) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(BA
 	$(TCLSH) scripts/compare_pins.tcl $(TWIN_LEFS) \
 	  > $(HANDOFF_REPORTS)/handoff_abstract_pins.txt \
 	  || { cat $(HANDOFF_REPORTS)/handoff_abstract_pins.txt; exit 1; }
-	cmp $(HANDOFF_WORK)/signed_off.v $(HANDOFF_DIR)/spc.v > $(HANDOFF_REPORTS)/handoff_netlist.txt \
+	cmp <($(call canonical_netlist,$(HANDOFF_WORK)/signed_off.v)) <($(call canonical_netlist,$(HANDOFF_DIR)/spc.v)) \
+	  > $(HANDOFF_REPORTS)/handoff_netlist.txt \
 	  && echo "hand-off netlist equals the netlist of the signed-off $(RUN_DIR)/final.def" \
 	    >> $(HANDOFF_REPORTS)/handoff_netlist.txt \
 	  || { echo "hand-off netlist differs from the netlist of the signed-off $(RUN_DIR)/final.def" \
