@@ -102,6 +102,8 @@ and stand 54.40 um lower in the shorter outline, at the die edge in each
 case. Their shapes reach from y 1405.75 to 1406.24 um in the base outline and
 from y 1351.35 to 1351.84 um in the shorter outline. The final layouts of
 run 021 were compared pin by pin, and all 260 signal pins follow these rules.
+The die and pins of each outline's revision 1.2 layout equal those of its
+release 1.1 layout exactly (run 033, ``make compare-pins-release``).
 The control port's wiring at chip level must therefore end 54.40 um lower
 when the shorter outline is used, and the other signal wiring needs no
 change.
@@ -136,44 +138,49 @@ midway between the early and late arrival, which the 5% derates place on
 either side of it. The sinks are the registers, the clock inputs of the
 clock gates and the clock pins of the seven SRAMs.
 
-The insertion delays of the base outline's release layout (revision 1.1,
-``build/spc/base_eco``) are given below, as minimum, mean and maximum in ns
-(run 027).
+The insertion delays of the base outline's layout of revision 1.2
+(``build/spc/base``) are given below, as minimum, mean and maximum in ns
+(run 033).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,703  3.489 / 3.580 / 3.729   1.938 / 2.004 / 2.067   1.277 / 1.332 / 1.368
-``clk``, clock gates              19     1.797 / 2.686 / 3.028   1.013 / 1.504 / 1.704   0.670 / 0.995 / 1.132
-``clk``, SRAM clock pins          14     3.591 / 3.651 / 3.685   2.003 / 2.048 / 2.078   1.323 / 1.357 / 1.381
-``s_axi_aclk``, registers         1,152  3.654 / 3.689 / 3.751   2.010 / 2.028 / 2.063   1.341 / 1.352 / 1.371
-Skew, mean register arrival              +0.109                  +0.024                  +0.020
+``clk``, registers                4,710  3.044 / 3.143 / 3.367   1.712 / 1.763 / 1.905   1.133 / 1.167 / 1.262
+``clk``, clock gates              22     1.367 / 2.463 / 2.980   0.782 / 1.395 / 1.679   0.516 / 0.922 / 1.106
+``clk``, SRAM clock pins          14     2.991 / 3.158 / 3.401   1.660 / 1.764 / 1.894   1.087 / 1.160 / 1.241
+``s_axi_aclk``, registers         1,152  3.296 / 3.577 / 3.639   1.826 / 1.966 / 2.001   1.213 / 1.304 / 1.329
+``s_axi_aclk``, clock gates       32     2.123 / 2.417 / 2.460   1.171 / 1.335 / 1.358   0.776 / 0.888 / 0.904
+Skew, mean register arrival              +0.434                  +0.203                  +0.137
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
-These are 0.55 ns (slow), 0.31 ns (typical) and 0.20 ns (fast) later at the
-``clk`` registers than in the layouts of release 1.0 (run 021): the base
-layers of revision 1.1 carry the spare cells and a clock tree built again
-round them. The ECO of revision 1.1 routes no clock net again.
-
-The insertion delays of the shorter outline's revision 1.1 layout
-(``build/spc/short_eco``) are given below in the same form (run 030).
+The insertion delays of the shorter outline's layout of revision 1.2
+(``build/spc/short``) are given below in the same form (run 033).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,703  3.039 / 3.094 / 3.312   1.695 / 1.734 / 1.885   1.110 / 1.157 / 1.242
-``clk``, clock gates              19     1.337 / 2.209 / 2.552   0.761 / 1.240 / 1.427   0.511 / 0.824 / 0.944
-``clk``, SRAM clock pins          14     2.997 / 3.159 / 3.335   1.704 / 1.788 / 1.892   1.142 / 1.183 / 1.242
-``s_axi_aclk``, registers         1,152  2.971 / 3.073 / 3.201   1.653 / 1.709 / 1.782   1.105 / 1.142 / 1.190
-Skew, mean register arrival              -0.021                  -0.026                  -0.015
+``clk``, registers                4,710  3.098 / 3.536 / 3.756   1.760 / 1.988 / 2.128   1.162 / 1.322 / 1.400
+``clk``, clock gates              22     1.752 / 2.750 / 3.306   0.995 / 1.559 / 1.865   0.660 / 1.034 / 1.243
+``clk``, SRAM clock pins          14     3.287 / 3.473 / 3.654   1.833 / 1.946 / 2.050   1.208 / 1.281 / 1.352
+``s_axi_aclk``, registers         1,152  3.443 / 3.494 / 3.690   1.887 / 1.920 / 2.051   1.253 / 1.277 / 1.362
+``s_axi_aclk``, clock gates       32     2.327 / 2.330 / 2.334   1.285 / 1.288 / 1.290   0.860 / 0.862 / 0.864
+Skew, mean register arrival              -0.042                  -0.068                  -0.045
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
+
+Each SRAM clock pin is driven by the clock gate of its port, so its arrival
+follows the gate's place in the tree, which the tree stage sets against the
+mean register arrival (the Samarium-SPC Specification, section Clock
+Structure). In the base outline the control-port registers come 0.43 ns
+after the core registers at the slow corner, against 0.11 ns in release
+1.1, because the motion terms' 32 gates stand in front of 1,024 of them.
+The block's own timing covers this skew.
 
 The mean register arrivals agree with those of the sign-off timing within
-3 ps. The clock gates stand early in the core tree, ahead of the registers
-that they gate, so their clock inputs are reached first. In functional mode
-``s_axi_aclk`` reaches no clock gate and no SRAM.
+3 ps. The clock gates stand early in each tree, ahead of the registers that
+they gate, so their clock inputs are reached first. In functional mode
+``s_axi_aclk`` reaches no SRAM.
 
 Balancing the chip's trees
 --------------------------
@@ -302,11 +309,11 @@ From revision 1.1 the port answers SLVERR, with read data zero and no
 effect, to an access of an unmapped address (0x020 to 0x0FC and 0x180 to
 0x7FC) and to a write of a read-only register, and ID reads 0x53504302.
 Software that probes the map by reading unmapped words must expect SLVERR.
-Revision 1.1 is made in metal only on the base layers of runs 025 (base)
-and 030 (shorter), in
-``build/spc/base_eco`` and ``build/spc/short_eco``, and ``make handoff
-OUTLINE=base_eco`` (or ``short_eco``) writes its views. Both outlines'
-layouts of revision 1.1 are signed off (runs 026, 029 and 030).
+Revision 1.2 keeps this behaviour cycle for cycle and changes nothing that
+the chip sees at the pins: the same die, pins, port budgets and register
+map, at lower power. Its layouts are ``build/spc/base`` and
+``build/spc/short`` (run 033), and ``make handoff OUTLINE=base`` (or
+``short``) writes their views.
 
 Spare cells
 -----------
@@ -322,29 +329,11 @@ each of ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``buf_8`` and
 first four control-port clusters hold two of each kind, the response
 cluster one. A script finds them by name: cluster ``spare_xCyR`` (tile column
 and row) or ``spare_p0`` to ``spare_p4``, cells ``CLUSTER_KIND_N``, tie net
-``CLUSTER_low``. Their use by revision 1.1 is listed below (runs 026 and
-030).
-
-===========================  =============  =============
-Item                         Base           Shorter
-===========================  =============  =============
-Spares in the base layers    324            324
-Used by revision 1.1         45             44
-Free after revision 1.1      279            280
-===========================  =============  =============
-
-In the base outline the patch's 35 gates took 12 ``inv_2``, 10 ``nand2_2``,
-10 ``nor2_2`` and 4 ``o21ai_2`` (some as stand-ins of another kind), and 9
-``buf_4`` and ``buf_8`` drive its long wires; one ``o21ai_2`` copies a gate
-of the response logic whose output could not drive a further load. They
-stand in ``spare_p0`` to ``spare_p4`` and ``spare_x2y3``.
-
-In the shorter outline the same gates took 12 ``inv_2``, 10 ``nand2_2``,
-10 ``nor2_2`` and 4 ``o21ai_2``, and 3 ``buf_4`` and 5 ``buf_8`` drive the
-long wires, in ``spare_p0``, ``spare_p1``, ``spare_p4``, ``spare_x2y2`` and
-``spare_x2y3``. Its wires between the control port's register groups run in
-the two patch lanes that its base layers leave empty (the Samarium-SPC
-Specification, section 11, Spare Cells).
+``CLUSTER_low``. In revision 1.2 all 324 spares of each outline are free
+(run 033). The shorter outline also leaves two patch lanes empty for a later
+change in metal: a met4 lane at x 759.54 to 762.54 um from y 867.68 to
+1346.68 um, and a met3 lane at y 1344.68 to 1346.68 um from x 759.54 to
+1009.24 um.
 
 The spare flops are not on the scan chains and their clocks are tied low. A
 change that uses one must give it a clock from a leaf of its domain's tree.
@@ -383,14 +372,35 @@ The block keeps the static drop within 3% of the 1.80 V supply (54 mV) on
 each rail, with feed points only at the west and east ends of every strap
 and each SRAM counted at 6 mW. That 3% is the block's share of the chip's
 drop budget, since the chip grid's own drop adds to it. The drops reached are
-given below for the revision 1.1 layouts (runs 029 and 030).
+given below for the revision 1.2 layouts (run 033).
 
 =========================  ==============  ==============
 Rail                       Base            Shorter
 =========================  ==============  ==============
-``vccd1``                  1.27%           1.48%
-``vssd1``                  1.35%           1.29%
+``vccd1``                  1.09%           1.40%
+``vssd1``                  1.15%           1.27%
 =========================  ==============  ==============
+
+The workload power of the revision 1.2 layouts at the typical corner, which
+the drop analysis takes, is given below by class (run 033). All of it is
+drawn from ``vccd1`` and returned on ``vssd1``. Revision 1.1 took 129.49 mW
+(base) and 130.50 mW (shorter); the chip's power budget for the block can
+be lowered by as much.
+
+====================================  ==========  ==========
+Class (mW)                            Base        Shorter
+====================================  ==========  ==========
+SRAM, 6 mW each                       42.00       42.00
+SRAM clock pins                       17.31       17.31
+SRAM, other                           0.18        0.18
+Flip-flop clock pins                  14.49       14.48
+Flip-flops, other                     8.06        7.80
+Clock tree                            8.52        9.59
+Data path                             9.79        9.14
+Repair buffers and inverters          12.88       12.90
+Port buffers                          0.14        0.14
+Total                                 113.37      113.53
+====================================  ==========  ==========
 
 Signals use met1 to met4 only. met5 above the block carries nothing but the
 supply straps.
@@ -404,7 +414,7 @@ high shifts the eight chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
 runs at 40.0 ns, and in shift mode all inputs and outputs have an external
 budget of 16.0 ns from the ``clk`` edge. No chain inverts its data.
 
-The chains are listed below (run 021). Each stays within one clock domain.
+The chains are listed below (run 033). Each stays within one clock domain.
 The chains are stitched by location in each outline, so the flops of a chain
 differ between the outlines, but the lengths and ports are the same in both.
 All scan ports are on the south edge.
@@ -413,17 +423,17 @@ All scan ports are on the south edge.
 Chain  Domain          Flops   ``scan_in`` at   ``scan_out`` at
                                 x (um)           x (um)
 =====  ==============  ======  ===============  ================
-0      Core            783     721.97           747.73
-1      Core            784     723.81           749.57
-2      Core            784     725.65           751.41
-3      Core            784     727.49           753.25
-4      Core            784     729.33           755.09
-5      Core            784     731.17           756.93
+0      Core            785     721.97           747.73
+1      Core            785     723.81           749.57
+2      Core            785     725.65           751.41
+3      Core            785     727.49           753.25
+4      Core            785     729.33           755.09
+5      Core            785     731.17           756.93
 6      Control port    576     733.01           758.77
 7      Control port    576     734.85           760.61
 =====  ==============  ======  ===============  ================
 
-The chains hold all 5,855 flip-flops. A shift of the longest chain takes 784
+The chains hold all 5,862 flip-flops. A shift of the longest chain takes 785
 cycles.
 
 Estimates

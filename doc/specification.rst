@@ -845,7 +845,10 @@ With these, the workload power is estimated at 112.7 mW in the base outline
 and 113.7 mW in the shorter, if the clock tree and the repair buffers stay
 as in release 1.1. Cell area falls by about 960 um2, which is within the
 headroom of each utilization band (about 7,400 um2 in the base outline and
-7,100 um2 in the shorter before 41% and 47%).
+7,100 um2 in the shorter before 41% and 47%). The layouts of revision 1.2
+took 113.37 mW (base) and 113.53 mW (shorter) at sign-off, with the SRAM
+clock pins at 17.31 mW, and their cell area rose by 10,000 and 3,500 um2
+with the new trees and repairs, to 42.84% and 48.28% (run 033).
 
 Left as they are:
 
