@@ -59,3 +59,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 032_power_analysis,2026-12-22,8730958,short,release 1.1 ECO layout (signoff --only power: 130.50 mW),,,,,,
 033_revision_1_2,2026-12-22,f811e16,base,revision 1.2 layout (full sign-off with --release: PASS; 113.37 mW),+0.775,0.000,+0.114,0,0,391932
 033_revision_1_2,2026-12-22,f811e16,short,revision 1.2 layout (full sign-off with --release: PASS; 113.53 mW),+0.250,0.000,+0.045,1,0,387996
+034_release_1_2,2026-12-22,f811e16,base,release run from a fresh clone (make -j2 signoff: PASS),+0.775,0.000,+0.114,0,0,391932
+034_release_1_2,2026-12-22,f811e16,short,release run from a fresh clone (make -j2 signoff: PASS),+0.250,0.000,+0.045,1,0,387996

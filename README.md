@@ -46,10 +46,15 @@ as the constraints say, and are estimates.
 
 ## Release 1.2
 
-Release 1.2 is commit f811e16 (run 033): `signoff run --release` gave SIGNOFF
-PASS on `spc` and `spc_short`, with the workload power at 113.37 and 113.53
-mW against the goal of 115.0 mW. Releases 1.0 and 1.1 build from their own
-commits, below.
+Release 1.2 is commit 5a5ecdd. `signoff run --release` gave SIGNOFF PASS on
+`spc` and `spc_short` (run 033), with the workload power at 113.37 and
+113.53 mW against the goal of 115.0 mW. From a fresh clone of f811e16, which
+differs from the release only in the hand-off check's netlist comparison,
+with an empty build folder, `make -j2 signoff` synthesized the RTL, laid out
+both outlines, ran the sign-off command on each (SIGNOFF PASS) and then the
+project's checks of them, with exit 0 in 27 minutes, and both final DEFs
+came out byte for byte as signed off (run 034). Releases 1.0 and 1.1 build
+from their own commits, below.
 
 ## Release 1.1
 
