@@ -33,7 +33,8 @@ include flow/handoff.mk
 
 .PHONY: test model-test cases cases-check function early signoff pin-reference compare-pins-release \
         signoff-scripts check_final picture integration-figures integration-figures-bad \
-        rebuild-check rebuild-check-bad paths paths-bad sram-hold sram-hold-bad power-analysis power-analysis-bad
+        rebuild-check rebuild-check-bad paths paths-bad sram-hold sram-hold-bad power-analysis power-analysis-bad \
+        reset-crossings reset-crossings-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -46,7 +47,7 @@ include flow/handoff.mk
 # rebuild check. Each project check also runs once on its bad input, where it
 # must fail.
 test: model-test cases-check function xcheck xcheck-bad port-traces port-traces-bad sram-gate-case sram-gate-case-bad \
-      synth equiv flow_ci early check_floorplan_rotated check_floorplan_spares scan-sim scan-sim-bad paths-bad \
+      synth reset-crossings reset-crossings-bad equiv flow_ci early check_floorplan_rotated check_floorplan_spares scan-sim scan-sim-bad paths-bad \
       rebuild-check rebuild-check-bad
 	@echo "all checks passed"
 
@@ -224,6 +225,51 @@ integration-figures-bad: $(INTEGRATION_SCRIPTS)
 	PNR_RUN='$(PNR_RUN)' TCLSH=$(TCLSH) BUILD=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  LAYOUT_NAME=$(OUTLINE) OTHER_SIGNOFF=$(SIGNOFF_NAME_$(call short_layout,$(OUTLINE))) \
 	  bash tests/integration_figures_bad.sh
+
+# ----------------------------------------------------------------------------
+# Reset crossings
+# ----------------------------------------------------------------------------
+# Every flop, latch, clock gate and SRAM of one domain whose data, enable or
+# select pins reach, through logic, a flop that the other domain's reset
+# clears asynchronously, on the synthesized netlist in functional mode. The
+# stages of the reset synchronizers that bring one domain's reset into the
+# other are listed apart. The full list is in report.txt.
+RESET_CROSSINGS_DIR = $(DESIGN_DIR)/reset_crossings
+RELEASE_1_2_COMMIT  = 5a5ecdd
+RELEASE_1_2_DIR     = $(RESET_CROSSINGS_DIR)/release_1_2
+
+# The package first, the other sources in name order, as in SYNTH_RTL. The
+# files are listed by the shell, since they exist only once the recipe runs.
+RELEASE_1_2_RTL     = $(RELEASE_1_2_DIR)/rtl/spc_pkg.sv \
+                      $$(LC_ALL=C ls $(RELEASE_1_2_DIR)/rtl/*.sv | grep -v '/spc_pkg\.sv$$')
+
+# $(call reset_crossings,NETLIST,REPORT): REPORT.txt and REPORT.log
+reset_crossings = NETLIST=$(1) LIBERTY='$(SYNTH_LIBS)' CHECK_SDC=$(SDC) CROSSINGS_OUT=$(2).txt \
+  $(PNR_RUN) scripts/reset_crossings.tcl > $(2).log 2>&1
+
+reset-crossings: $(SYNTH_DIR)/spc.v scripts/reset_crossings.tcl
+	mkdir -p $(RESET_CROSSINGS_DIR)
+	rm -f $(RESET_CROSSINGS_DIR)/report.txt
+	$(call reset_crossings,$<,$(RESET_CROSSINGS_DIR)/report) || { \
+	  if [ -f $(RESET_CROSSINGS_DIR)/report.txt ]; then sed -n '/^Synchronizer stages/,/^$$/p;/^By register/,$$p' \
+	    $(RESET_CROSSINGS_DIR)/report.txt; echo "full list in $(RESET_CROSSINGS_DIR)/report.txt"; \
+	  else tail -5 $(RESET_CROSSINGS_DIR)/report.log; fi; exit 1; }
+	tail -n 1 $(RESET_CROSSINGS_DIR)/report.txt | grep '^reset crossings PASS: 0 flops'
+
+# The RTL of release 1.2, which has such crossings, synthesized by the rule
+# of make synth into a folder of its own
+$(RELEASE_1_2_DIR)/synth/spc.v: $(call content,tools/synth.tcl $(SYNTH_SDC))
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)
+	git archive $(RELEASE_1_2_COMMIT) rtl | tar -x -C $(RELEASE_1_2_DIR)
+	$(call synthesize,$(RELEASE_1_2_DIR)/synth,$(RELEASE_1_2_RTL))
+
+# The check must fail on release 1.2 and stop without a verdict on a
+# missing netlist or library, unmapped cells, a flop that no clock reaches
+# and a netlist without registers; a small clean netlist must pass.
+reset-crossings-bad: $(RELEASE_1_2_DIR)/synth/spc.v scripts/reset_crossings.tcl tests/reset_crossings_bad.sh
+	PNR_RUN='$(PNR_RUN)' NETLIST=$< LIBERTY='$(SYNTH_LIBS)' SDC=$(SDC) WORK=$(RESET_CROSSINGS_DIR)/bad \
+	  bash tests/reset_crossings_bad.sh
 
 # ----------------------------------------------------------------------------
 # Power analysis

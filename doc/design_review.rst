@@ -28,14 +28,14 @@ The findings of the first review are listed below.
 Case  Failing case                       Severity  Fix                                   Covered by
 ====  =================================  ========  ====================================  ==========================
 R1    Pair 7 (pixel 15) and pair 15      serious   Pair m is read at 234 + m, one cycle  SRAM wrapper assertion in
-      (pixel 31) are written and read              after its last write. Latency 267 at  t  every run; ``ramp``
+      (pixel 31) are written and read              after its last write. Latency 267 at  every run; ``ramp``
       in one bank at one address in the            N = 20                                (pixels carry their index,
       same cycle when read at 233 + m                                                    back-to-back lines)
-R2    A pixel of magnitude above 32767   serious   The gain correction halves the        ``fullscale``, t
+R2    A pixel of magnitude above 32767   serious   The gain correction halves the        ``fullscale``,
       clips in the rotator (30000,                 result, a fixed factor of the output  ``workload``
       30000 at 1/8 turn)                           scale
-R3    A dim first pass and a bright      serious   The stored line is always shifted at  ``fullscale``, w
-      second pass saturate, and H was              the second line; later shifts follow  ``workload`` n
+R3    A dim first pass and a bright      serious   The stored line is always shifted at  ``fullscale``,
+      second pass saturate, and H was              the second line; later shifts follow  ``workload``
       never cleared                                H, cleared for every line of its bin
 R4    The first group after a core       serious   The first header after a core reset   ``core_reset``
       reset was discarded                          starts a group at pass 0
@@ -43,10 +43,13 @@ R5    An early header makes two read     serious   A broken line stops its sched
       schedules share the read ports               writes nothing, the next line keeps   (table reads timed after
       and rotators                                 its own schedule, the bin is flagged  final passes broken after
                                                    incomplete                            232 to 234 pixel beats)
-R6    A control-port reset zeroes the    serious   Line record captured at the header,   ``axi_reset``, ``enable``
-      motion terms of a line in flight             enable sampled at the group's first   ed
-                                                   header, lines of such a group
-                                                   flagged
+R6    A control-port reset zeroes the    serious   Line record takes the registers as    ``axi_reset``, ``enable``;
+      motion terms of a line in flight             they stand at the edge that samples   ``table_reset`` (a control-
+                                                   the header; the registers that the    port reset in each cycle
+                                                   core reads change only at clk edges,  from three before to three
+                                                   also at a reset; enable sampled at    after a header);
+                                                   the group's first header, lines of    ``make reset-crossings``
+                                                   such a group flagged
 R7    A reset of one domain makes the    serious   Request and acknowledge codes with 0  ``table_reset``,
       other see a phantom table request            as idle, cleared by either reset;     ``core_reset``
       or count                                     reset states cross through two-flop
@@ -81,9 +84,11 @@ S2    A broken pass 0 leaves the         serious   Store and forced-shift rules 
       added                                        its passes
 S3    A broken line raises E without     serious   E and H change only when a complete   ``errors`` (broken pass 3
       shifting the stored pixels                   line begins to merge                  after H set)
-S4    A core reset during a table        serious   Pending access kept in the control-   ``table_reset``
-      access gives a false OKAY or no              port domain, completed with SLVERR
-      response                                     on a core reset
+S4    A core reset during a table        serious   Pending access kept in the control-   ``table_reset`` (a core
+      access gives a false OKAY or no              port domain, completed with SLVERR    reset at each half cycle
+      response                                     on a core reset; the acknowledge is   of a pending access);
+                                                   cleared at a clk edge, so OKAY means  ``make reset-crossings``
+                                                   the access took effect
 S5    A 10% derate on the typical-only   serious   SRAM delays and checks derated by     Sign-off ``slack`` with
       SRAM view does not cover the slow            the standard cells' slow-to-typical   the derates of the
       corner                                       and fast-to-typical ratios            constraints
@@ -353,3 +358,4 @@ R6    The shorter outline's area         rejected  None: the headroom counts fro
                                                    1.1 (run 030); 47.7% is the cell
                                                    area of an older table
 ====  =================================  ========  ====================================  ==========================
+

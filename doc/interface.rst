@@ -75,7 +75,9 @@ Unmapped (0x020 to 0x0FC, 0x180 to 0x7FC)                     SLVERR      SLVERR
 
 An access answered with SLVERR has no effect, and a read answered with
 SLVERR returns zero. A TABLE access also ends in SLVERR in the reset cases
-of section 4. No other response (EXOKAY, DECERR) is given.
+of section 4. No other response (EXOKAY, DECERR) is given. A control-port
+reset abandons the transfer under way without a response, and an abandoned
+write of STATUS or TABLE may or may not take effect.
 
 Registers
 =========
@@ -101,7 +103,8 @@ Address        Name         Access  Reset  Domain       Contents
                                                         ``address[10:2]``
 =============  ===========  ======  =====  ===========  =============================
 
-The counters are 32 bits wide and wrap. The STATUS bits are listed below.
+The counters are 32 bits wide and wrap. Bits that the tables do not name
+read as zero and ignore writes. The STATUS bits are listed below.
 
 =====  ==========  ======  ==================================================
 Bit    Name        Access  Set when
@@ -117,7 +120,10 @@ Bit    Name        Access  Set when
 
 A write of one to a sticky bit clears it in the first core cycle of the
 control-port cycle that writes it. When an event sets a bit in that core cycle
-or later, the bit stays set.
+or later, the bit stays set. BROKEN, OVERPASS, STRAY, ACTIVE and LINES_IN
+follow the beat at the west pins that causes them within two ``clk`` cycles,
+and LINES_OUT counts a merged line at the ``clk`` edge that ends its output
+header.
 
 Requests That Meet
 ==================
@@ -130,9 +136,12 @@ Requests                                        Outcome
 ==============================================  ===================================
 Write and read of one register, same cycle      Write first, read returns the new
                                                 value
-Write of OFFSET/RATE and a header capturing it  A header at the core edge that
-at one clock edge                               coincides with the write's edge
-                                                captures the old value
+Write of OFFSET, RATE or CONTROL and a header   The write takes effect at the
+that captures it                                first ``s_axi_aclk`` edge after its
+                                                handshake. A header sampled at the
+                                                west pins at that ``clk`` edge or
+                                                earlier captures the old value,
+                                                and a later header the new one
 CONTROL.ENABLE changed inside a group           No effect until the next group's
                                                 first header
 TABLE write against the prefetch of one word    The write waits for a cycle
@@ -141,7 +150,13 @@ TABLE write against the prefetch of one word    The write waits for a cycle
 TABLE write and TABLE read, same cycle          Write first
 TABLE access while the core is in reset         SLVERR, no effect, read data zero
 TABLE access pending when the core reset        SLVERR; an interrupted write may or
-asserts                                         may not have been applied
+asserts                                         may not have been applied. The
+                                                control port sees the reset at its
+                                                first edge after the fall, so an
+                                                access that the core finished
+                                                before the reset and that responds
+                                                at that edge gets OKAY and is
+                                                applied
 TABLE access in the first cycle after a core    OKAY and applied, or SLVERR and not
 reset ends                                      applied, as the control port sees the
                                                 release one or two of its edges later

@@ -109,7 +109,8 @@ order.
 * The processing enable (CONTROL.ENABLE) is sampled at the first header of a
   group. A group that starts while enabled is processed to its end, whatever
   the enable does later. A group that starts while disabled is ignored to its
-  end: it writes nothing and sends nothing.
+  end: it writes nothing and sends nothing. Its lines still count in
+  LINES_IN and set BROKEN, OVERPASS and STRAY.
 * A line of pass 16 or more is dropped and sets STATUS.OVERPASS.
 * The line of pass 15 is the final pass of its bin. When it is complete and
   its group is processed, the merged line of its bin is sent east.
@@ -177,9 +178,14 @@ motion offset and rate registers of subaperture s (a[s] unsigned, b[s]
 signed), and R is the residual table. Products are taken as signed integers
 and reduced modulo 2^32. The pixel is multiplied by exp(-j*2*pi*phase/2^32).
 
-c, r, s, a[s] and b[s] are captured into a line record at the header. The
-record is two entries deep, so a register write or a control-port reset
-after the header never changes a line already in the block.
+c, r, s, a[s] and b[s] are captured into a line record at the header, with
+the registers as they stand at the ``clk`` edge that samples the header at
+the west pins. The record is two entries deep, so a register write or a
+control-port reset after that edge never changes a line already in the
+block. The record is written from the input register one edge later. The
+control registers therefore change one ``clk`` edge after the
+``s_axi_aclk`` edge at which a write takes effect, and a control-port reset
+clears them at the first ``clk`` edge after it asserts.
 
 Lane 0 handles pixels k = 2m (u from -256 in steps of 2) and lane 1 pixels
 k = 2m + 1 (u from -255 in steps of 2). The recursion uses only adders and
@@ -337,10 +343,23 @@ used. Signals passed between the domains are levels held for at least one
 pulses of ``clk``.
 
 Each reset is asserted asynchronously and released through a two-flop
-``spc_reset_sync`` in its own domain. Each domain also has a two-flop reset
+``spc_reset_sync`` in its own domain. Each domain also has a reset
 synchronizer of the other domain's reset, which gives it the other domain's
-reset state (asserted at once, released two of its own clock edges after the
-reset pin rises).
+reset state. That state asserts at the first of its own clock edges after
+the reset pin falls and is released two of its own clock edges after the pin
+rises.
+
+No flop of one domain samples a flop that the other domain's reset clears
+asynchronously. The registers that the core reads (CONTROL, the motion
+terms, their write flags, the STATUS clear mask, the table request and the
+direction of the transfer) are cleared by the core's view of the control-port reset. The
+core registers that the control port reads (STATUS, LINES_IN, LINES_OUT,
+SATURATIONS, EXPONENTS, the group state and the table access with its
+acknowledge) are cleared by a clocked copy of the core reset from a
+synchronizer of its own, which asserts at the first ``clk`` edge after
+``rst_n`` falls and is released two ``clk`` edges after it rises, as the rest
+of the core is. Both change only just after a ``clk`` edge, so every path
+between the domains stays a timed synchronous path at a reset too.
 
 Core reset alone
   Clears the stream pipeline, the line sequence (so the next header starts a
@@ -350,7 +369,9 @@ Core reset alone
   images keep their contents. Input beats are ignored while the core is in
   reset. A merged group in progress is lost. CORE_RESETS in the control-port
   domain counts the core resets asserted while the control port is out of
-  reset, and keeps its value across them.
+  reset, and keeps its value across them. A core reset that asserts within
+  three ``s_axi_aclk`` cycles after either reset is released may not be
+  counted.
 
 Control-port reset alone
   Returns the registers to their reset values (processing disabled, motion
@@ -371,6 +392,12 @@ is not 0 and differs from its acknowledge code, and then copies it. Both
 codes are cleared by either reset. An access that is pending when the core
 enters reset, or that arrives while the core is in reset, completes with
 SLVERR. A write interrupted by a core reset may or may not have been applied.
+The control port sees a core reset at its first edge after ``rst_n`` falls.
+An access that the core finished before the reset, whose response is raised
+at that edge, therefore ends with OKAY and has taken effect. The acknowledge
+and the table access steps are cleared by the clocked copy of the core
+reset, so the acknowledge is given exactly when the write reached RT or the
+read data is held.
 
 The core applies a table write on port 0 in a cycle in which port 1 does not
 read, and a table read on port 1 in a cycle in which the prefetch does not
@@ -705,10 +732,10 @@ Clock Structure
 Each clock enters on the south edge at the south end of the west channel and
 drives a ``clkbuf_16`` root buffer in the first row above its pin. The core
 tree of ``clk`` reaches the registers of the core domain and the clock
-gates. Each SRAM clock pin is driven by its port's gate alone (section
-Power). The tree of the control-port domain starts at the test clock mux and
-reaches its 1,152 registers, of which the motion terms' 1,024 hang behind
-their 32 gates.
+gates, and the 1,024 motion-term flops behind their 32 gates. Each SRAM
+clock pin is driven by its port's gate alone (section Power). The tree of
+the control-port domain starts at the test clock mux and reaches its 128
+registers.
 
 An SRAM port's gate is a leaf of the register tree, so its pin would arrive
 one gate delay after the registers that launch into the SRAM, and the hold
@@ -879,7 +906,43 @@ Samarium-SPC Interface, section 2) and the ID value, and is made in metal
 only on layouts whose base layers hold the spare cells. Revision 1.2 lowers
 the workload power with clock gates (section Power) and is a new layout of
 all layers in both outlines, with the same die, pins, spare cells and patch
-lanes as revision 1.1.
+lanes as revision 1.1. Revision 1.3 changes what a reset of one domain does
+to the other (section Clocks and Resets) and is again a new layout of both
+outlines with the same die and pins.
+
+Revision 1.3
+------------
+
+In revision 1.3 the line record takes the control registers as they stand
+at the ``clk`` edge that samples the header at the west pins, and no flop of
+one domain samples a flop that the other domain's reset clears
+asynchronously. The outcomes that differ from revision 1.2 are listed below.
+Every other outcome at the ports is the same cycle for cycle, and the
+traces of every testbench run are compared with those of revision 1.2.
+
+====================================  ==================  ==================
+Case                                  Revision 1.2        Revision 1.3
+====================================  ==================  ==================
+Control-port reset falling in the     Zero terms and the  Terms held at the
+``clk`` cycle after a header          incomplete flag;    header, no flag;
+                                      a first header's    the group is
+                                      group is ignored    processed
+Write of OFFSET, RATE or CONTROL      New value           Old value
+taking effect at the edge that
+samples a header at the west pins
+TABLE access finished by the core,    SLVERR              OKAY, applied
+core reset asserting in the last
+``clk`` cycle before its response
+STATUS.CORE_RESET after ``rst_n``     At once             At the first
+falls                                                     ``s_axi_aclk`` edge
+STATUS, counters and EXPONENTS after  At once             At the first
+``rst_n`` falls, as read                                  ``clk`` edge
+====================================  ==================  ==================
+
+The registers that the core reads are written one ``clk`` edge after the
+``s_axi_aclk`` edge at which a write takes effect, so the 1,024 motion-term
+flops and CONTROL moved to the core clock. The two clocked reset copies add
+three flops.
 
 Revision 1.2
 ------------

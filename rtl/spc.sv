@@ -52,6 +52,7 @@ module spc
   // ==========================================================================
   logic aclk;
   logic core_rst_n;
+  logic core_clocked_rst_n;
   logic axi_rst_n;
   logic axi_seen_rst_n;
   logic core_seen_rst_n;
@@ -66,31 +67,45 @@ module spc
   );
 
   spc_reset_sync u_core_reset (
-    .clk         (clk),
-    .reset_in_n  (rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (core_rst_n)
+    .clk             (clk),
+    .reset_in_n      (rst_n),
+    .scan_mode       (scan_mode),
+    .reset_out_n     (core_rst_n),
+    .reset_clocked_n ()
+  );
+
+  // The clocked copy has a first stage of its own, so that each first stage
+  // feeds one flop.
+  spc_reset_sync u_core_reset_clocked (
+    .clk             (clk),
+    .reset_in_n      (rst_n),
+    .scan_mode       (scan_mode),
+    .reset_out_n     (),
+    .reset_clocked_n (core_clocked_rst_n)
   );
 
   spc_reset_sync u_axi_reset (
-    .clk         (aclk),
-    .reset_in_n  (s_axi_aresetn),
-    .scan_mode   (scan_mode),
-    .reset_out_n (axi_rst_n)
+    .clk             (aclk),
+    .reset_in_n      (s_axi_aresetn),
+    .scan_mode       (scan_mode),
+    .reset_out_n     (axi_rst_n),
+    .reset_clocked_n ()
   );
 
   spc_reset_sync u_core_sees_axi_reset (
-    .clk         (clk),
-    .reset_in_n  (s_axi_aresetn),
-    .scan_mode   (scan_mode),
-    .reset_out_n (axi_seen_rst_n)
+    .clk             (clk),
+    .reset_in_n      (s_axi_aresetn),
+    .scan_mode       (scan_mode),
+    .reset_out_n     (),
+    .reset_clocked_n (axi_seen_rst_n)
   );
 
   spc_reset_sync u_axi_sees_core_reset (
-    .clk         (aclk),
-    .reset_in_n  (rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (core_seen_rst_n)
+    .clk             (aclk),
+    .reset_in_n      (rst_n),
+    .scan_mode       (scan_mode),
+    .reset_out_n     (),
+    .reset_clocked_n (core_seen_rst_n)
   );
 
   assign axi_in_reset  = ~axi_seen_rst_n;
@@ -133,6 +148,7 @@ module spc
   spc_reorder u_reorder (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .rst_clocked_n     (core_clocked_rst_n),
     .scan_en           (scan_en),
     .in_valid          (in_valid),
     .in_header         (in_header),
@@ -191,6 +207,7 @@ module spc
   spc_phase u_phase (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .rst_clocked_n     (core_clocked_rst_n),
     .scan_en           (scan_en),
     .record_write      (record_write),
     .record_slot       (record_slot),
@@ -283,6 +300,7 @@ module spc
   spc_merge u_merge (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_clocked_n   (core_clocked_rst_n),
     .scan_en         (scan_en),
     .in_valid        (rotated0_valid),
     .in_first        (rotated0_first),
@@ -326,7 +344,8 @@ module spc
     .s_axi_rdata       (s_axi_rdata),
     .s_axi_rresp       (s_axi_rresp),
     .clk               (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (core_clocked_rst_n),
+    .axi_seen_rst_n    (axi_seen_rst_n),
     .enable            (enable),
     .motion_select     (motion_select),
     .motion_offset     (motion_offset),

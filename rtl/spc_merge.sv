@@ -7,6 +7,7 @@ module spc_merge
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
@@ -316,9 +317,11 @@ module spc_merge
   // ==========================================================================
 
   // The last write-back of a line sets the headroom flag one edge before the
-  // next line of the same bin clears it, so the two never meet.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // next line of the same bin clears it, so the two never meet. EXPONENTS
+  // is read from here by the control port, so the clocked copy of the core
+  // reset clears this state.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
       bin_exponent <= '{default: '0};
       bin_lines    <= '{default: '0};
       bin_headroom <= '0;

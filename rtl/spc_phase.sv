@@ -5,6 +5,7 @@
 module spc_phase (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
 
   // Line record capture
@@ -62,9 +63,11 @@ module spc_phase (
   // ==========================================================================
   // Line record
   // ==========================================================================
-  // Two entries. The motion terms are taken through motion_select in the
-  // header cycle, so a later register write or control-port reset never
-  // reaches a line already in the block.
+  // Two entries, written from the input register one edge after the header
+  // was sampled at the pins. The control registers change one clk edge after
+  // the s_axi_aclk edge at which a write takes effect, and a control-port
+  // reset clears them one clk edge after it falls, so the entry takes them as
+  // they stood at the edge that sampled the header.
   logic [11:0] entry_range_bin [2];
   logic [31:0] entry_curvature [2];
   logic [31:0] entry_offset    [2];
@@ -312,16 +315,26 @@ module spc_phase (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rt_read_prefetch <= 1'b0;
-      rt_read_table    <= 1'b0;
-      rt_write_enable  <= 1'b0;
       prefetch_wait    <= 1'b0;
-      table_read_wait  <= 1'b0;
     end else begin
       rt_read_prefetch <= prefetch;
-      rt_read_table    <= serve_read;
-      rt_write_enable  <= serve_write;
       prefetch_wait    <= rt_read_prefetch;
-      table_read_wait  <= rt_read_table;
+    end
+  end
+
+  // The acknowledge is read by the control port, and it must follow the
+  // macro's write and the held read data. All three steps of a table access
+  // are therefore cleared by the clocked copy of the core reset, so that a
+  // write is acknowledged exactly when the macro has taken it.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      rt_read_table   <= 1'b0;
+      rt_write_enable <= 1'b0;
+      table_read_wait <= 1'b0;
+    end else begin
+      rt_read_table   <= serve_read;
+      rt_write_enable <= serve_write;
+      table_read_wait <= rt_read_table;
     end
   end
 
@@ -349,8 +362,8 @@ module spc_phase (
   // A write is acknowledged once the macro has taken it, a read once its
   // data is held. The code is cleared while the control port is in reset,
   // so a request issued after that reset never matches a stale copy.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n)
       table_acknowledge <= 2'd0;
     else if (axi_in_reset)
       table_acknowledge <= 2'd0;

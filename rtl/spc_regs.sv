@@ -31,6 +31,7 @@ module spc_regs
   // Core domain
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        axi_seen_rst_n,
 
   // Levels to the stream units
   output logic        enable,
@@ -86,8 +87,9 @@ module spc_regs
   logic [31:0] offset      [PASSES];
   logic [31:0] rate        [PASSES];
   logic [3:0]  status_clear;
+  logic        control_write;
+  logic        motion_write;
   logic [31:0] core_resets;
-  logic        core_reset_seen;
   logic        core_reset_last;
 
   logic [3:0]  status_sticky;
@@ -139,18 +141,14 @@ module spc_regs
   always_ff @(posedge aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       state          <= IDLE;
-      access_write   <= 1'b0;
       response_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (s_axi_awvalid && s_axi_wvalid) begin
-            state        <= WRITE_ACCEPT;
-            access_write <= 1'b1;
-          end else if (s_axi_arvalid) begin
-            state        <= READ_ACCEPT;
-            access_write <= 1'b0;
-          end
+          if (s_axi_awvalid && s_axi_wvalid)
+            state <= WRITE_ACCEPT;
+          else if (s_axi_arvalid)
+            state <= READ_ACCEPT;
         end
 
         WRITE_ACCEPT,
@@ -201,6 +199,18 @@ module spc_regs
   assign s_axi_rresp   = response_error ? RESP_SLVERR : RESP_OKAY;
 
   // Transfer capture
+  // Every register that the core reads is cleared by the core's own copy of
+  // the control-port reset, which asserts at a clk edge, and not by
+  // axi_rst_n, so the core never samples one while it clears.
+  always_ff @(posedge aclk or negedge axi_seen_rst_n) begin
+    if (!axi_seen_rst_n)
+      access_write <= 1'b0;
+    else if (state == IDLE && s_axi_awvalid && s_axi_wvalid)
+      access_write <= 1'b1;
+    else if (state == IDLE && s_axi_arvalid)
+      access_write <= 1'b0;
+  end
+
   always_ff @(posedge aclk) begin
     if (state == WRITE_ACCEPT) begin
       access_address <= s_axi_awaddr[11:2];
@@ -212,13 +222,14 @@ module spc_regs
   end
 
   // Table request code
-  // core_in_reset asserts asynchronously. It is used here without a further
-  // flop, so that the code is cleared at the first aclk edge of a core reset,
-  // before the core can leave reset and see it.
-  always_ff @(posedge aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n)
-      table_request <= 2'd0;
-    else if (core_in_reset)
+  // The code is cleared just after the aclk edge at which core_in_reset
+  // asserts, which comes before the core can leave reset and serve it.
+  logic table_request_rst_n;
+
+  assign table_request_rst_n = axi_seen_rst_n & ~core_in_reset;
+
+  always_ff @(posedge aclk or negedge table_request_rst_n) begin
+    if (!table_request_rst_n)
       table_request <= 2'd0;
     else if (state == EXECUTE && table_hit)
       table_request <= next_request;
@@ -239,21 +250,36 @@ module spc_regs
       merge_bytes[8*lane +: 8] = strobe[lane] ? data[8*lane +: 8] : current[8*lane +: 8];
   endfunction
 
-  // CONTROL and STATUS clear
-  always_ff @(posedge aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      control_enable <= 1'b0;
-      status_clear   <= 4'd0;
+  // Register writes to the core
+  // A write of CONTROL, OFFSET or RATE takes effect at the aclk edge that
+  // ends EXECUTE. These flags hold it for the next aclk cycle, and the core
+  // domain writes the register at both clk edges of that cycle, which
+  // give the same value. A header sampled at the write's edge therefore
+  // still finds the old value when its record is taken one clk edge later.
+  always_ff @(posedge aclk or negedge axi_seen_rst_n) begin
+    if (!axi_seen_rst_n) begin
+      control_write <= 1'b0;
+      motion_write  <= 1'b0;
+      status_clear  <= 4'd0;
     end else begin
-      status_clear <= 4'd0;
-      if (register_write && access_address == ADDR_CONTROL[11:2] && access_strobe[0])
-        control_enable <= access_data[0];
+      control_write <= register_write && access_address == ADDR_CONTROL[11:2] && access_strobe[0];
+      motion_write  <= register_write && motion_hit;
+      status_clear  <= 4'd0;
       if (register_write && access_address == ADDR_STATUS[11:2] && access_strobe[0])
         status_clear <= access_data[3:0];
     end
   end
 
-  assign enable = control_enable;
+  // CONTROL
+  always_ff @(posedge clk or negedge axi_seen_rst_n) begin
+    if (!axi_seen_rst_n)
+      control_enable <= 1'b0;
+    else if (control_write)
+      control_enable <= access_data[0];
+  end
+
+  // Held at 0 from the clk edge at which the core sees a control-port reset
+  assign enable = control_enable & axi_seen_rst_n;
 
   // Motion terms
   // Each 32-bit term has a clock gate of its own, opened by a write of that
@@ -265,18 +291,18 @@ module spc_regs
   logic [PASSES-1:0] rate_clock;
 
   for (genvar pass = 0; pass < PASSES; pass++) begin : g_motion
-    assign offset_write[pass] = register_write && motion_hit && !motion_is_rate && motion_index == pass;
-    assign rate_write[pass]   = register_write && motion_hit && motion_is_rate && motion_index == pass;
+    assign offset_write[pass] = motion_write && !motion_is_rate && motion_index == pass;
+    assign rate_write[pass]   = motion_write && motion_is_rate && motion_index == pass;
 
     spc_clock_gate u_offset_gate (
-      .clk       (aclk),
+      .clk       (clk),
       .enable    (offset_write[pass]),
       .scan_en   (scan_en),
       .gated_clk (offset_clock[pass])
     );
 
     spc_clock_gate u_rate_gate (
-      .clk       (aclk),
+      .clk       (clk),
       .enable    (rate_write[pass]),
       .scan_en   (scan_en),
       .gated_clk (rate_clock[pass])
@@ -287,15 +313,15 @@ module spc_regs
     logic [31:0] offset_term;
     logic [31:0] rate_term;
 
-    always_ff @(posedge offset_clock[pass] or negedge axi_rst_n) begin
-      if (!axi_rst_n)
+    always_ff @(posedge offset_clock[pass] or negedge axi_seen_rst_n) begin
+      if (!axi_seen_rst_n)
         offset_term <= 32'd0;
       else
         offset_term <= merge_bytes(offset_term, access_data, access_strobe);
     end
 
-    always_ff @(posedge rate_clock[pass] or negedge axi_rst_n) begin
-      if (!axi_rst_n)
+    always_ff @(posedge rate_clock[pass] or negedge axi_seen_rst_n) begin
+      if (!axi_seen_rst_n)
         rate_term <= 32'd0;
       else
         rate_term <= merge_bytes(rate_term, access_data, access_strobe);
@@ -305,23 +331,19 @@ module spc_regs
     assign rate[pass]   = rate_term;
   end
 
-  assign motion_offset = offset[motion_select];
-  assign motion_rate   = rate[motion_select];
+  assign motion_offset = axi_seen_rst_n ? offset[motion_select] : 32'd0;
+  assign motion_rate   = axi_seen_rst_n ? rate[motion_select] : 32'd0;
 
   // Core reset count
-  // The count uses its own sampled copy of core_in_reset, so one edge is
-  // never counted twice when the asynchronous assertion meets an aclk edge.
-  // Both flops reset to 1, so a core reset already under way when the
-  // control port leaves reset is not counted.
+  // The flop resets to 1, so a core reset already under way when the control
+  // port leaves reset is not counted.
   always_ff @(posedge aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      core_reset_seen <= 1'b1;
       core_reset_last <= 1'b1;
       core_resets     <= 32'd0;
     end else begin
-      core_reset_seen <= core_in_reset;
-      core_reset_last <= core_reset_seen;
-      if (core_reset_seen && !core_reset_last)
+      core_reset_last <= core_in_reset;
+      if (core_in_reset && !core_reset_last)
         core_resets <= core_resets + 32'd1;
     end
   end
@@ -365,6 +387,8 @@ module spc_regs
   // ==========================================================================
 
   // Sticky status
+  // core_rst_n is the clocked copy of the core reset here, since the control
+  // port reads every register below.
   // The clear mask lasts one aclk cycle, which is two clk cycles. It is
   // applied in the first of them only, so an event in either cycle is kept.
   logic [3:0] status_events;

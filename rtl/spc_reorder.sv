@@ -7,6 +7,7 @@ module spc_reorder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
 
   // West stream
@@ -138,8 +139,10 @@ module spc_reorder
   // ==========================================================================
   // Group state
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // STATUS.ACTIVE is read from here by the control port, so this state is
+  // cleared by the clocked copy of the core reset.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
       group_valid       <= 1'b0;
       group_id          <= '0;
       group_processed   <= 1'b0;

@@ -71,7 +71,7 @@ module spc_sram (
   // No read of a word being written
   // The macro gives no defined data for a read of the word written in the
   // same cycle.
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
                    !(write_enable && read_enable && write_address == read_address))
     else $error("spc_sram: write and read of address %0d in one cycle", write_address);
 

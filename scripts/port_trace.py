@@ -5,10 +5,12 @@
 """Usage:
   python3 scripts/port_trace.py runs DESIGN.json
   python3 scripts/port_trace.py filelist DESIGN.json RTL_ROOT TRACE_TOP OUT.f
-  python3 scripts/port_trace.py compare DESIGN.json REFERENCE_DIR CANDIDATE_DIR
+  python3 scripts/port_trace.py compare DESIGN.json REFERENCE_DIR CANDIDATE_DIR [RUN ...]
 
 Run from the project's root. compare exits with 1 on any difference, and on
-any run that is missing, cut short, failed or unreadable.
+any run that is missing, cut short, failed or unreadable. Each RUN named
+holds a case that the reference gets wrong: the reference must fail the
+bench there and the candidate pass it, and that run is not compared.
 """
 
 import json
@@ -158,13 +160,17 @@ def first_difference(domain, reference, candidate, names):
     return None
 
 
-def command_compare(design_path, reference_dir, candidate_dir):
+def command_compare(design_path, reference_dir, candidate_dir, *failing_runs):
     reference_root = Path(reference_dir)
     candidate_root = Path(candidate_dir)
     names = (reference_root.name, candidate_root.name)
-    counts = {"same": 0, "differ": 0, "broken": 0}
+    counts = {"same": 0, "differ": 0, "broken": 0, "mended": 0}
+    runs = [name for name, _ in bench_runs(load_design(design_path))]
+    for name in failing_runs:
+        if name not in runs:
+            stop(f"no bench run {name}")
 
-    for name, _ in bench_runs(load_design(design_path)):
+    for name in runs:
         traces = []
         problems = []
         for root in (reference_root, candidate_root):
@@ -172,6 +178,17 @@ def command_compare(design_path, reference_dir, candidate_dir):
                 traces.append(check_run(root / name))
             except TraceError as error:
                 problems.append(f"{root.name}: {error}")
+        if name in failing_runs:
+            reference_failed = len(problems) == 1 and problems[0].startswith(
+                f"{names[0]}: the bench did not pass")
+            if reference_failed:
+                counts["mended"] += 1
+                print(f"run {name}: MENDED, {problems[0]}; {names[1]} passes")
+            else:
+                counts["broken"] += 1
+                print(f"run {name}: BROKEN, expected a bench failure of {names[0]} alone, got "
+                      + ("; ".join(problems) or "two passing runs"))
+            continue
         if problems:
             counts["broken"] += 1
             print(f"run {name}: BROKEN " + "; ".join(problems))
@@ -195,7 +212,8 @@ def command_compare(design_path, reference_dir, candidate_dir):
 
     verdict = "PASS" if counts["differ"] == 0 and counts["broken"] == 0 else "FAIL"
     print(f"port traces {verdict}: {names[1]} against {names[0]}, "
-          f"{counts['same']} runs the same, {counts['differ']} differ, {counts['broken']} broken")
+          f"{counts['same']} runs the same, {counts['mended']} mended, "
+          f"{counts['differ']} differ, {counts['broken']} broken")
     return 0 if verdict == "PASS" else 1
 
 
@@ -205,7 +223,7 @@ def main():
         command_runs(arguments[1])
     elif arguments[:1] == ["filelist"] and len(arguments) == 5:
         command_filelist(*arguments[1:])
-    elif arguments[:1] == ["compare"] and len(arguments) == 4:
+    elif arguments[:1] == ["compare"] and len(arguments) >= 4:
         sys.exit(command_compare(*arguments[1:]))
     else:
         stop(__doc__.strip())

@@ -45,16 +45,16 @@ reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns, the to
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.stage_first", "u_core_reset.stage_second", "u_axi_sees_core_reset.stage_first", "u_axi_sees_core_reset.stage_second"]
+to     = ["u_core_reset.stage_first", "u_core_reset.stage_second", "u_core_reset_clocked.stage_first", "u_axi_sees_core_reset.stage_first"]
 modes  = ["func"]
-reason = "the core reset is asserted asynchronously and released through two-flop synchronizers, one in each domain"
+reason = "the core reset asserts asynchronously and is released through two-flop synchronizers, one in each domain; their clocked copies sample the first stage at the next clock edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["s_axi_aresetn"]
-to     = ["u_axi_reset.stage_first", "u_axi_reset.stage_second", "u_core_sees_axi_reset.stage_first", "u_core_sees_axi_reset.stage_second"]
+to     = ["u_axi_reset.stage_first", "u_axi_reset.stage_second", "u_core_sees_axi_reset.stage_first"]
 modes  = ["func"]
-reason = "the AXI reset is asserted asynchronously and released through two-flop synchronizers, one in each domain"
+reason = "the AXI reset asserts asynchronously and is released through two-flop synchronizers, one in each domain; their clocked copies sample the first stage at the next clock edge"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -630,9 +630,12 @@ module spc_tb;
     return value | 32'h0000_0001;
   endfunction
 
-  // Merged line l against line k: exponent, incomplete flag and pixels
-  function automatic bit same_line(input int line, input int reference);
-    if (monitor.captured_header[line][16:12] !== monitor.captured_header[reference][16:12])
+  // Merged line l against line k: exponent, pixels and, unless left out, the
+  // incomplete flag
+  function automatic bit same_line(input int line, input int reference, input bit with_flag = 1'b1);
+    logic [4:0] compared;
+    compared = {with_flag, 4'hF};
+    if ((monitor.captured_header[line][16:12] & compared) !== (monitor.captured_header[reference][16:12] & compared))
       return 0;
     for (int beat = 0; beat < BEATS; beat++) begin
       if (monitor.captured_pixels[line][beat] !== monitor.captured_pixels[reference][beat])
@@ -1050,12 +1053,15 @@ module spc_tb;
   endtask
 
 
-  // Reset falling `step` half cycles and an eighth after an acceptance
+  // Reset falling `step` half cycles and an eighth after an acceptance.
+  // raised_next tells whether the response rose at the first aclk edge
+  // after the fall.
   task automatic reset_after_acceptance(input  bit     is_write,
                                         input  int     step,
                                         input  bit     control_reset,
                                         input  longint responses,
-                                        output int     pending);
+                                        output int     pending,
+                                        output bit     raised_next);
     int waited;
     waited = 0;
     while (waited <= axi.timeout_cycles) begin
@@ -1075,8 +1081,15 @@ module spc_tb;
       s_axi_aresetn = 1'b0;
     else
       rst_n = 1'b0;
-    repeat (4)
-      @(negedge clk);
+    fork
+      begin
+        @(posedge aclk_sample);
+        #(period_ns / 2.0);
+        raised_next = is_write ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1;
+      end
+      repeat (4)
+        @(negedge clk);
+    join
     s_axi_aresetn = 1'b1;
     rst_n = 1'b1;
   endtask
@@ -1097,6 +1110,8 @@ module spc_tb;
     logic [1:0]  resp;
     int          status;
     longint      responses;
+    bit          raised_next;
+    bit          completed;
     string       access;
     string       label;
 
@@ -1119,8 +1134,15 @@ module spc_tb;
         else
           axi.read_raw(table_address(word), data, resp, status);
       end
-      reset_after_acceptance(is_write, step, control_reset, responses, pending);
+      reset_after_acceptance(is_write, step, control_reset, responses, pending, raised_next);
     join
+
+    // The core finishes an access at a clk edge, and the control port sees a
+    // core reset at its first aclk edge after the fall. A response raised at
+    // that edge is OKAY when the core finished the access before the reset.
+    completed = pending && !control_reset && raised_next && resp === OKAY;
+    if (completed)
+      $display("%s: finished before the reset, OKAY", label);
 
     // Response. A control-port reset also abandons a response that was
     // raised but not yet accepted.
@@ -1131,7 +1153,7 @@ module spc_tb;
       fail($sformatf("%s: pending access completed (%s) through the reset", label, axi.resp_name(resp)));
     end else if (status != axi.DONE) begin
       fail($sformatf("%s: no response (%s)", label, status == axi.TIMEOUT ? "timeout" : "abandoned"));
-    end else if (pending && resp !== SLVERR) begin
+    end else if (pending && !completed && resp !== SLVERR) begin
       fail($sformatf("%s: pending access ended with %s, expected SLVERR", label, axi.resp_name(resp)));
     end else if (!pending && resp !== OKAY) begin
       fail($sformatf("%s: access answered before the reset gave %s", label, axi.resp_name(resp)));
@@ -1142,7 +1164,12 @@ module spc_tb;
     // An interrupted write may or may not have been applied
     wait_cycles(8);
     axi.read_value(table_address(word), data, label);
-    if (is_write && pending) begin
+    if (is_write && completed) begin
+      if (data !== new_value)
+        fail($sformatf("%s: TABLE[%0d] holds 0x%08h after OKAY, expected the new 0x%08h",
+                       label, word, data, new_value));
+      table_model[word] = data;
+    end else if (is_write && pending) begin
       if (data !== table_model[word] && data !== new_value)
         fail($sformatf("%s: TABLE[%0d] holds 0x%08h, neither the old 0x%08h nor the new 0x%08h",
                        label, word, data, table_model[word], new_value));
@@ -1664,6 +1691,7 @@ module spc_tb;
     int          status;
     longint      responses;
     bit          abandoned;
+    bit          raised_next;
     string       reset_name;
     string       access;
     string       label;
@@ -1688,7 +1716,7 @@ module spc_tb;
         else
           axi.read_raw(address, data, resp, status);
       end
-      reset_after_acceptance(is_write, step, control_reset, responses, pending);
+      reset_after_acceptance(is_write, step, control_reset, responses, pending, raised_next);
     join
 
     abandoned = control_reset && status == axi.ABANDONED;
@@ -1889,6 +1917,245 @@ module spc_tb;
   endtask
 
   // ==========================================================================
+  // Directed run: control-port reset around a header
+  // ==========================================================================
+  // The header of a trial is at the west pins in cycle h and is taken at the
+  // edge that ends cycle h. s_axi_aresetn falls a quarter cycle into one of
+  // the cycles h-3 to h+3. A fall in cycle h or earlier clears the motion
+  // terms and the enable before that edge; a later fall leaves the line as
+  // the registers stood.
+  localparam int RESET_FIRST_OFFSET = -3;
+  localparam int RESET_LAST_OFFSET  = 3;
+
+  // Merged line of each reference group, by the first pass whose motion
+  // terms are zero (PASSES where every pass keeps its terms)
+  int          reference_line [int];
+  logic [11:0] next_group_bin = 12'h000;
+
+  function automatic logic [11:0] fresh_group_bin();
+    logic [11:0] range_bin;
+    range_bin = next_group_bin;
+    next_group_bin = next_group_bin + 12'd4;
+    return range_bin;
+  endfunction
+
+  function automatic string offset_name(input int offset);
+    if (offset == 0)
+      return "h";
+    return $sformatf("h%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  function automatic string count_name(input int count, input string noun);
+    if (count == 1)
+      return $sformatf("1 %s", noun);
+    return $sformatf("%0d %ss", count, noun);
+  endfunction
+
+  function automatic string terms_name(input int zero_from);
+    if (zero_from < 0)
+      return "terms of no reference";
+    if (zero_from == PASSES)
+      return "held terms on every pass";
+    return $sformatf("zero terms from pass %0d", zero_from);
+  endfunction
+
+  // Reference whose line equals merged line l, or -1
+  function automatic int matching_reference(input int line);
+    foreach (reference_line[zero_from]) begin
+      if (same_line(line, reference_line[zero_from], 1'b0))
+        return zero_from;
+    end
+    return -1;
+  endfunction
+
+  // Nonzero terms on the passes below zero_from, zero terms from there on,
+  // then the enable
+  task automatic write_motion_terms(input int zero_from);
+    for (int s = 0; s < PASSES; s++) begin
+      write_reg(ADDR_OFFSET + 12'(8 * s), s < zero_from ? table_pattern(s, 21) : 32'h0);
+      write_reg(ADDR_RATE + 12'(8 * s), s < zero_from ? table_pattern(s, 22) : 32'h0);
+    end
+    write_reg(ADDR_CONTROL, 32'h1);
+  endtask
+
+  // Sixteen passes of the four bins of one group, in the usual order
+  function automatic void stim_four_bins(input logic [11:0] group_bin);
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        stim_header(group_bin + 12'(bin), 32'h0000_0000);
+        stim_pixels(BEATS, TEST_PIXEL);
+      end
+    end
+  endfunction
+
+  task automatic run_reference_group(input int zero_from);
+    longint start;
+    int     final_header;
+    int     line;
+    write_motion_terms(zero_from);
+    line = monitor.lines;
+    run_group(fresh_group_bin(), start, final_header);
+    finish_group();
+    expect_lines(line + 1, $sformatf("reference group, %s", terms_name(zero_from)));
+    if (monitor.lines > line && monitor.captured_header[line][16] !== 1'b0)
+      fail($sformatf("reference group, %s: header %016h has the incomplete flag",
+                     terms_name(zero_from), monitor.captured_header[line]));
+    reference_line[zero_from] = line;
+  endtask
+
+  task automatic expect_references_differ(input int first, input int second);
+    if (same_line(reference_line[first], reference_line[second], 1'b0))
+      fail($sformatf("reference lines with %s and %s are equal, so the trials cannot tell them apart",
+                     terms_name(first), terms_name(second)));
+  endtask
+
+  // One trial: the header of pass `pass` of bin r in a fresh group, with
+  // s_axi_aresetn low from a quarter cycle into cycle h + offset for
+  // `low_cycles` cycles. Pass 0 is the group's first header, in a group of
+  // four bins with r first; other passes are in a group of bin r alone.
+  task automatic header_reset_trial(input int pass, input int offset, input int low_cycles);
+    logic [11:0] group_bin;
+    logic [11:0] range_bin;
+    logic [31:0] lines_out;
+    int          header;
+    int          group_lines;
+    int          lines_before;
+    int          errors_before;
+    int          lines;
+    int          zero_from;
+    int          seen_zero_from;
+    bit          reset_before_edge;
+    bit          processed;
+    bit          incomplete;
+    logic        seen_incomplete;
+    longint      start;
+    longint      fall;
+    string       label;
+    string       expected;
+    string       seen;
+
+    label = $sformatf("pass %0d header, reset falling in cycle %s, low for %s", pass, offset_name(offset),
+                      count_name(low_cycles, "cycle"));
+    errors_before = errors + axi.errors + monitor.errors;
+
+    // Expected outcome
+    reset_before_edge = offset <= 0;
+    processed = !(reset_before_edge && pass == 0);
+    zero_from = reset_before_edge ? pass : pass + 1;
+    incomplete = reset_before_edge || pass < PASSES - 1;
+
+    // Terms, enable and stream
+    write_motion_terms(PASSES);
+    axi.read_value(ADDR_LINES_OUT, lines_out, label);
+    lines_before = monitor.lines;
+    group_bin = fresh_group_bin();
+    stim_clear();
+    if (pass == 0) begin
+      range_bin = group_bin;
+      stim_four_bins(group_bin);
+      header = 0;
+      group_lines = BINS;
+    end else begin
+      range_bin = group_bin + 12'((offset - RESET_FIRST_OFFSET) % BINS);
+      void'(stim_group(range_bin, TEST_PIXEL));
+      header = pass * LINE_CYCLES;
+      group_lines = 1;
+    end
+    start = cycle + 16;
+    if (start[0] == 1'b1)
+      start++;
+    stream_go(start);
+
+    // Reset
+    fall = start + header + offset;
+    if (cycle >= fall) begin
+      fail($sformatf("%s: fall in cycle %0d cannot be arranged from cycle %0d", label, fall, cycle));
+      return;
+    end
+    wait_until(fall);
+    #(period_ns / 4.0);
+    s_axi_aresetn = 1'b0;
+    repeat (low_cycles)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    s_axi_aresetn = 1'b1;
+    finish_group();
+
+    // Lines of the group
+    lines = monitor.lines - lines_before;
+    if (lines != (processed ? group_lines : 0))
+      fail($sformatf("%s: %0d merged lines, expected %0d", label, lines, processed ? group_lines : 0));
+    expect_reg(ADDR_LINES_OUT, lines_out + 32'(processed ? group_lines : 0), {label, ", LINES_OUT"});
+    expect_masked(ADDR_STATUS, processed ? STATUS_ACTIVE : 32'h0, STATUS_ACTIVE, {label, ", STATUS.ACTIVE"});
+
+    // Line of bin r: range bin, flag and data
+    seen_incomplete = 0;
+    seen_zero_from = -1;
+    if (lines > 0) begin
+      if (monitor.captured_header[lines_before][11:0] !== range_bin)
+        fail($sformatf("%s: first merged line has range bin 0x%03h, expected 0x%03h",
+                       label, monitor.captured_header[lines_before][11:0], range_bin));
+      seen_incomplete = monitor.captured_header[lines_before][16];
+      seen_zero_from = matching_reference(lines_before);
+      if (processed && seen_incomplete !== incomplete)
+        fail($sformatf("%s: line of bin 0x%03h has incomplete flag %b, expected %b",
+                       label, range_bin, seen_incomplete, incomplete));
+      if (processed && seen_zero_from != zero_from)
+        fail($sformatf("%s: line of bin 0x%03h has %s, expected %s",
+                       label, range_bin, terms_name(seen_zero_from), terms_name(zero_from)));
+    end
+
+    // Lines of the other bins, whose final passes follow the reset
+    for (int line = lines_before + 1; line < monitor.lines; line++) begin
+      if (monitor.captured_header[line][16] !== 1'b1 ||
+          monitor.captured_header[line][11:0] !== group_bin + 12'(line - lines_before))
+        fail($sformatf("%s: merged line %0d header %016h, expected bin 0x%03h with the incomplete flag",
+                       label, line, monitor.captured_header[line], group_bin + 12'(line - lines_before)));
+    end
+
+    // Outcome
+    if (processed)
+      expected = $sformatf("%s, incomplete %0d, %s", count_name(group_lines, "merged line"), incomplete,
+                           terms_name(zero_from));
+    else
+      expected = "no merged line";
+    if (lines == 0)
+      seen = "no merged line";
+    else
+      seen = $sformatf("%s, incomplete %0d, %s", count_name(lines, "merged line"), seen_incomplete,
+                       terms_name(seen_zero_from));
+    $display("%s: %s; expected %s: %s", label, seen, expected,
+             errors + axi.errors + monitor.errors == errors_before ? "PASS" : "FAIL");
+  endtask
+
+  task automatic test_header_reset();
+    int header_passes [3] = '{PASSES - 1, 7, 0};
+
+    watchdog_limit = 400000;
+    start_up();
+    for (int word = 0; word < 32; word++)
+      write_reg(table_address(word), table_pattern(word, 7));
+
+    // Reference groups, one for each outcome of the trials
+    $display("TEST R6 reference groups with the motion terms zero from passes 1, 7, 8, 15 and none");
+    run_reference_group(PASSES);
+    run_reference_group(PASSES - 1);
+    run_reference_group(8);
+    run_reference_group(7);
+    run_reference_group(1);
+    expect_references_differ(PASSES, PASSES - 1);
+    expect_references_differ(8, 7);
+    expect_references_differ(PASSES, 1);
+
+    // Trials
+    foreach (header_passes[kind]) begin
+      $display("TEST R6 control-port reset falling in cycles h-3 to h+3 of the pass %0d header", header_passes[kind]);
+      for (int offset = RESET_FIRST_OFFSET; offset <= RESET_LAST_OFFSET; offset++)
+        header_reset_trial(header_passes[kind], offset, 1 + (offset - RESET_FIRST_OFFSET + 2 * kind) % 6);
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   // Each kind of run has its own initial block, which keeps every compiled
@@ -1947,6 +2214,7 @@ module spc_tb;
     if (selected_test() == "table_reset") begin
       #0;
       test_table_reset();
+      test_header_reset();
       finish_run();
     end
   end
