@@ -80,11 +80,11 @@ scan-sim-bad: $$(SCAN_DB)
 	echo "scan shift fails as it should on chain $(SCAN_BROKEN) alone"
 
 # ============================================================================
-# Port traces of every bench run against release 1.1
+# Port traces of every bench run against release 1.2
 # ============================================================================
 
 PORT_TRACE_DIR     = build/spc/port_trace
-PORT_TRACE_RELEASE = a76fae5
+PORT_TRACE_RELEASE = 5a5ecdd
 PORT_TRACE_SCRIPT  = $(PYTHON) scripts/port_trace.py
 PORT_TRACE_SIM     = timeout 300 $(SIM) sim --threads 1 --seed 1 \
                      +define+FUNCTIONAL +define+UNIT_DELAY= \
@@ -111,19 +111,22 @@ endef
 
 port-trace-release:
 	git cat-file -e '$(PORT_TRACE_RELEASE)^{commit}' 2>/dev/null \
-	  || { echo "port traces: commit $(PORT_TRACE_RELEASE) of release 1.1 is not in this clone" >&2; exit 1; }
-	rm -rf $(PORT_TRACE_DIR)/release_1_1
-	mkdir -p $(PORT_TRACE_DIR)/release_1_1/source
-	git archive $(PORT_TRACE_RELEASE) rtl design.json | tar -x -C $(PORT_TRACE_DIR)/release_1_1/source
-	$(call port_trace_runs,$(PORT_TRACE_DIR)/release_1_1,$(PORT_TRACE_DIR)/release_1_1/source)
+	  || { echo "port traces: commit $(PORT_TRACE_RELEASE) of release 1.2 is not in this clone" >&2; exit 1; }
+	rm -rf $(PORT_TRACE_DIR)/release_1_2
+	mkdir -p $(PORT_TRACE_DIR)/release_1_2/source
+	git archive $(PORT_TRACE_RELEASE) rtl design.json | tar -x -C $(PORT_TRACE_DIR)/release_1_2/source
+	$(call port_trace_runs,$(PORT_TRACE_DIR)/release_1_2,$(PORT_TRACE_DIR)/release_1_2/source)
 
 port-trace-working:
 	rm -rf $(PORT_TRACE_DIR)/working
 	$(call port_trace_runs,$(PORT_TRACE_DIR)/working,.)
 
-# The working RTL's port traces must match release 1.1's edge for edge.
+# The working RTL's port traces must match release 1.2's edge for edge.
+# Release 1.2 fails the control-port reset trials of the table_reset run,
+# which its RTL gets wrong, so that run must fail there and pass here.
+PORT_TRACE_MENDED = test=table_reset
 port-traces: port-trace-release port-trace-working
-	$(PORT_TRACE_SCRIPT) compare design.json $(PORT_TRACE_DIR)/release_1_1 $(PORT_TRACE_DIR)/working \
+	$(PORT_TRACE_SCRIPT) compare design.json $(PORT_TRACE_DIR)/release_1_2 $(PORT_TRACE_DIR)/working $(PORT_TRACE_MENDED) \
 	  | tee $(PORT_TRACE_DIR)/working.txt
 
 port-trace-late:
@@ -136,10 +139,11 @@ port-trace-late:
 
 # The same comparison with a register write's response one aclk cycle late
 # must fail on s_axi_bvalid alone, while the bench itself passes every run.
-PORT_TRACE_LATE = DIFFERS first at cycle [0-9]+, aclk edge: s_axi_bvalid 1 in release_1_1, 0 in late_write_response
+PORT_TRACE_LATE = DIFFERS first at cycle [0-9]+, aclk edge: s_axi_bvalid 1 in release_1_2, 0 in late_write_response
 
 port-traces-bad: port-trace-release port-trace-late
-	! $(PORT_TRACE_SCRIPT) compare design.json $(PORT_TRACE_DIR)/release_1_1 $(PORT_TRACE_DIR)/late_write_response \
+	! $(PORT_TRACE_SCRIPT) compare design.json $(PORT_TRACE_DIR)/release_1_2 $(PORT_TRACE_DIR)/late_write_response \
+	  $(PORT_TRACE_MENDED) \
 	  | tee $(PORT_TRACE_DIR)/late_write_response.txt
 	grep -qE '^port traces FAIL: .* [1-9][0-9]* differ, 0 broken$$' $(PORT_TRACE_DIR)/late_write_response.txt
 	grep -qE '^run [^ ]+: $(PORT_TRACE_LATE)$$' $(PORT_TRACE_DIR)/late_write_response.txt
