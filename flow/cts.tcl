@@ -370,6 +370,25 @@ read_modes
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tree buffers held in place
+# ----------------------------------------------------------------------------
+# The timing repair moved a tree buffer some 500 um while it placed its own
+# buffers, which put an SRAM read clock 1.1 ns after the mean register
+# arrival. The buffers on clock nets are therefore legalized and then kept in
+# place through this repair. The later stages may move them again, as the
+# detailed placement of their repairs needs.
+detailed_placement
+set held_buffers {}
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst]} { continue }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { continue }
+  $inst setPlacementStatus FIRM
+  lappend held_buffers $inst
+}
+puts "tree buffers held in place: [llength $held_buffers]"
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Setup is repaired to zero slack here and the spare slack is then given back
@@ -387,6 +406,9 @@ if {$::env(OUTLINE) eq "short"} {
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
 repair_timing -recover_power 100 -setup_margin 0.0 -hold_margin 0.1
 detailed_placement
+foreach inst $held_buffers {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

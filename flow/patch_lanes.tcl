@@ -8,8 +8,8 @@
 # outline the held wires left no room for such wires at the west channel's
 # south mouth and at the corner above it, and the ECO of revision 1.1 did not
 # route (run 029). There the base layers route round two lanes: met4 east of
-# p1 from p0's row to the strip above the core, and met3 along that strip,
-# east of the control port's pins, to p2. They are obstructions from the
+# p1 from p0's row to the strip above the core, and met3 along that strip to
+# p2, on whichever side of the lane p2 stands. They are obstructions from the
 # route stage until the finish removes them, so the final layout leaves them
 # empty for an ECO. The base outline's ECO routed without them.
 set patch_lane_outlines {short}
@@ -46,8 +46,10 @@ proc patch_lanes {block} {
   set lane_x2 [expr {$lane_x1 + round($::patch_lane_met4_width * $dbu)}]
   set lane_y1 [expr {[[$block getCoreArea] yMax] + round(1.0 * $dbu)}]
   set lane_y2 [expr {$lane_y1 + round($::patch_lane_met3_height * $dbu)}]
+  set strip_x1 [expr {min($lane_x1, $north_x1)}]
+  set strip_x2 [expr {max($lane_x1, $north_x1)}]
   return [list [list met4 $lane_x1 $low_y1 $lane_x2 $lane_y2] \
-               [list met3 $lane_x1 $lane_y1 $north_x1 $lane_y2]]
+               [list met3 $strip_x1 $lane_y1 $strip_x2 $lane_y2]]
 }
 
 proc hold_patch_lanes {block} {

@@ -99,7 +99,23 @@ proc pins_over_target {} {
 # Larger sizes of the same kind, best first: the smallest with at least
 # twice the drive, then the sizes below it, or all larger ones from the
 # largest down when none doubles it
+# A hold delay cell comes in drive 1 alone, and takes the drive-2 delay
+# buffer whose delay is nearest. dlygate4sd1_1 on 115 um of wire to a west
+# input register of the shorter outline read 0.577 ns of slew at sign-off,
+# and a dlygate4sd3_1 there 0.552 ns. On the placement estimate the
+# replacements cut the slew by 40% and moved the worst hold slack through
+# the cell at the fast corner by 15 ps (sd1), 7 ps (sd2) and 94 ps (sd3,
+# from 0.595 ns).
+set stronger_delay_cells {
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
 proc larger_masters {master} {
+  if {[dict exists $::stronger_delay_cells $master]} {
+    return [list [dict get $::stronger_delay_cells $master]]
+  }
   if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} { return {} }
   set sizes {}
   foreach lib_cell [get_lib_cells */${stem}*] {
