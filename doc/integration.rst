@@ -102,8 +102,8 @@ and stand 54.40 um lower in the shorter outline, at the die edge in each
 case. Their shapes reach from y 1405.75 to 1406.24 um in the base outline and
 from y 1351.35 to 1351.84 um in the shorter outline. The final layouts of
 run 021 were compared pin by pin, and all 260 signal pins follow these rules.
-The die and pins of each outline's revision 1.2 layout equal those of its
-release 1.1 layout exactly (run 033, ``make compare-pins-release``).
+The die and pins of each outline's revision 1.3 layout equal those of its
+release 1.1 layout exactly (run 035, ``make compare-pins-release``).
 The control port's wiring at chip level must therefore end 54.40 um lower
 when the shorter outline is used, and the other signal wiring needs no
 change.
@@ -138,44 +138,42 @@ midway between the early and late arrival, which the 5% derates place on
 either side of it. The sinks are the registers, the clock inputs of the
 clock gates and the clock pins of the seven SRAMs.
 
-The insertion delays of the base outline's layout of revision 1.2
+The insertion delays of the base outline's layout of revision 1.3
 (``build/spc/base``) are given below, as minimum, mean and maximum in ns
-(run 033).
+(run 035).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,710  3.044 / 3.143 / 3.367   1.712 / 1.763 / 1.905   1.133 / 1.167 / 1.262
-``clk``, clock gates              22     1.367 / 2.463 / 2.980   0.782 / 1.395 / 1.679   0.516 / 0.922 / 1.106
-``clk``, SRAM clock pins          14     2.991 / 3.158 / 3.401   1.660 / 1.764 / 1.894   1.087 / 1.160 / 1.241
-``s_axi_aclk``, registers         1,152  3.296 / 3.577 / 3.639   1.826 / 1.966 / 2.001   1.213 / 1.304 / 1.329
-``s_axi_aclk``, clock gates       32     2.123 / 2.417 / 2.460   1.171 / 1.335 / 1.358   0.776 / 0.888 / 0.904
-Skew, mean register arrival              +0.434                  +0.203                  +0.137
+``clk``, registers                5,737  3.426 / 3.507 / 3.667   1.934 / 1.974 / 2.083   1.294 / 1.320 / 1.389
+``clk``, clock gates              52     1.679 / 2.620 / 3.183   0.963 / 1.476 / 1.815   0.648 / 0.985 / 1.200
+``clk``, SRAM clock pins          14     3.320 / 3.466 / 3.651   1.869 / 1.944 / 2.051   1.238 / 1.289 / 1.344
+``s_axi_aclk``, registers         128    3.454 / 3.481 / 3.540   1.895 / 1.913 / 1.955   1.260 / 1.274 / 1.303
+Skew, mean register arrival              -0.026                  -0.061                  -0.046
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
-The insertion delays of the shorter outline's layout of revision 1.2
-(``build/spc/short``) are given below in the same form (run 033).
+The insertion delays of the shorter outline's layout of revision 1.3
+(``build/spc/short``) are given below in the same form (run 035).
 
 ================================  =====  ======================  ======================  ======================
 Sinks                             Count  Slow, ss 100C 1.60 V    Typical, tt 25C 1.80 V  Fast, ff -40C 1.95 V
 ================================  =====  ======================  ======================  ======================
-``clk``, registers                4,710  3.098 / 3.536 / 3.756   1.760 / 1.988 / 2.128   1.162 / 1.322 / 1.400
-``clk``, clock gates              22     1.752 / 2.750 / 3.306   0.995 / 1.559 / 1.865   0.660 / 1.034 / 1.243
-``clk``, SRAM clock pins          14     3.287 / 3.473 / 3.654   1.833 / 1.946 / 2.050   1.208 / 1.281 / 1.352
-``s_axi_aclk``, registers         1,152  3.443 / 3.494 / 3.690   1.887 / 1.920 / 2.051   1.253 / 1.277 / 1.362
-``s_axi_aclk``, clock gates       32     2.327 / 2.330 / 2.334   1.285 / 1.288 / 1.290   0.860 / 0.862 / 0.864
-Skew, mean register arrival              -0.042                  -0.068                  -0.045
+``clk``, registers                5,737  3.540 / 3.665 / 3.965   1.984 / 2.062 / 2.248   1.324 / 1.373 / 1.477
+``clk``, clock gates              52     1.832 / 2.848 / 3.576   1.046 / 1.606 / 2.023   0.697 / 1.062 / 1.323
+``clk``, SRAM clock pins          14     3.530 / 3.720 / 3.971   1.957 / 2.071 / 2.221   1.295 / 1.361 / 1.446
+``s_axi_aclk``, registers         128    3.733 / 3.758 / 3.803   2.035 / 2.051 / 2.072   1.354 / 1.365 / 1.378
+Skew, mean register arrival              +0.093                  -0.011                  -0.008
 of ``s_axi_aclk`` less ``clk``
 ================================  =====  ======================  ======================  ======================
 
 Each SRAM clock pin is driven by the clock gate of its port, so its arrival
 follows the gate's place in the tree, which the tree stage sets against the
 mean register arrival (the Samarium-SPC Specification, section Clock
-Structure). In the base outline the control-port registers come 0.43 ns
-after the core registers at the slow corner, against 0.11 ns in release
-1.1, because the motion terms' 32 gates stand in front of 1,024 of them.
-The block's own timing covers this skew.
+Structure). The control-port domain holds 128 registers and no clock gate,
+since the motion terms and their gates are clocked by ``clk``. Its mean
+register arrival lies within 0.1 ns of that of ``clk`` at every corner in
+both outlines, and the block's own timing covers this skew.
 
 The mean register arrivals agree with those of the sign-off timing within
 3 ps. The clock gates stand early in each tree, ahead of the registers that
@@ -200,7 +198,10 @@ Resets
 asserted alone. The Samarium-SPC Specification, section 9 (Clocks and
 Resets), gives what a reset of one domain alone does. In functional mode each
 reset pin reaches only the reset synchronizers, within 6.0 ns of the pin,
-and has no hold requirement.
+and has no hold requirement. The registers that one domain reads from the
+other are cleared at the first clock edge after a reset pin falls, which
+always comes before the two edges that release the reset, so no further
+clock cycles are needed while a reset is held.
 
 Port Budgets
 ============
@@ -309,10 +310,11 @@ From revision 1.1 the port answers SLVERR, with read data zero and no
 effect, to an access of an unmapped address (0x020 to 0x0FC and 0x180 to
 0x7FC) and to a write of a read-only register, and ID reads 0x53504302.
 Software that probes the map by reading unmapped words must expect SLVERR.
-Revision 1.2 keeps this behaviour cycle for cycle and changes nothing that
-the chip sees at the pins: the same die, pins, port budgets and register
-map, at lower power. Its layouts are ``build/spc/base`` and
-``build/spc/short`` (run 033), and ``make handoff OUTLINE=base`` (or
+Revision 1.2 keeps this behaviour cycle for cycle at lower power.
+Revision 1.3 changes only what a reset of one domain does to the other
+(the Samarium-SPC Specification, section Revisions) and keeps the die,
+pins, port budgets and register map. Its layouts are ``build/spc/base``
+and ``build/spc/short`` (run 035), and ``make handoff OUTLINE=base`` (or
 ``short``) writes their views.
 
 Spare cells
@@ -329,8 +331,8 @@ each of ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``buf_8`` and
 first four control-port clusters hold two of each kind, the response
 cluster one. A script finds them by name: cluster ``spare_xCyR`` (tile column
 and row) or ``spare_p0`` to ``spare_p4``, cells ``CLUSTER_KIND_N``, tie net
-``CLUSTER_low``. In revision 1.2 all 324 spares of each outline are free
-(run 033). The shorter outline also leaves two patch lanes empty for a later
+``CLUSTER_low``. In revision 1.3 all 324 spares of each outline are free
+(run 035). The shorter outline also leaves two patch lanes empty for a later
 change in metal: a met4 lane at x 759.54 to 762.54 um from y 867.68 to
 1346.68 um, and a met3 lane at y 1344.68 to 1346.68 um from x 759.54 to
 1009.24 um.
@@ -372,17 +374,17 @@ The block keeps the static drop within 3% of the 1.80 V supply (54 mV) on
 each rail, with feed points only at the west and east ends of every strap
 and each SRAM counted at 6 mW. That 3% is the block's share of the chip's
 drop budget, since the chip grid's own drop adds to it. The drops reached are
-given below for the revision 1.2 layouts (run 033).
+given below for the revision 1.3 layouts (run 035).
 
 =========================  ==============  ==============
 Rail                       Base            Shorter
 =========================  ==============  ==============
-``vccd1``                  1.09%           1.40%
-``vssd1``                  1.15%           1.27%
+``vccd1``                  1.00%           1.26%
+``vssd1``                  1.13%           1.27%
 =========================  ==============  ==============
 
-The workload power of the revision 1.2 layouts at the typical corner, which
-the drop analysis takes, is given below by class (run 033). All of it is
+The workload power of the revision 1.3 layouts at the typical corner, which
+the drop analysis takes, is given below by class (run 035). All of it is
 drawn from ``vccd1`` and returned on ``vssd1``. Revision 1.1 took 129.49 mW
 (base) and 130.50 mW (shorter); the chip's power budget for the block can
 be lowered by as much.
@@ -393,13 +395,13 @@ Class (mW)                            Base        Shorter
 SRAM, 6 mW each                       42.00       42.00
 SRAM clock pins                       17.31       17.31
 SRAM, other                           0.18        0.18
-Flip-flop clock pins                  14.49       14.48
-Flip-flops, other                     8.06        7.80
-Clock tree                            8.52        9.59
-Data path                             9.79        9.14
-Repair buffers and inverters          12.88       12.90
-Port buffers                          0.14        0.14
-Total                                 113.37      113.53
+Flip-flop clock pins                  14.59       14.59
+Flip-flops, other                     7.59        7.57
+Clock tree                            9.02        9.26
+Data path                             9.10        9.45
+Repair buffers and inverters          12.16       13.66
+Port buffers                          0.13        0.14
+Total                                 112.07      114.15
 ====================================  ==========  ==========
 
 Signals use met1 to met4 only. met5 above the block carries nothing but the
@@ -414,7 +416,7 @@ high shifts the eight chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
 runs at 40.0 ns, and in shift mode all inputs and outputs have an external
 budget of 16.0 ns from the ``clk`` edge. No chain inverts its data.
 
-The chains are listed below (run 033). Each stays within one clock domain.
+The chains are listed below (run 035). Each stays within one clock domain.
 The chains are stitched by location in each outline, so the flops of a chain
 differ between the outlines, but the lengths and ports are the same in both.
 All scan ports are on the south edge.
@@ -423,17 +425,17 @@ All scan ports are on the south edge.
 Chain  Domain          Flops   ``scan_in`` at   ``scan_out`` at
                                 x (um)           x (um)
 =====  ==============  ======  ===============  ================
-0      Core            785     721.97           747.73
-1      Core            785     723.81           749.57
-2      Core            785     725.65           751.41
-3      Core            785     727.49           753.25
-4      Core            785     729.33           755.09
-5      Core            785     731.17           756.93
-6      Control port    576     733.01           758.77
-7      Control port    576     734.85           760.61
+0      Core            819     721.97           747.73
+1      Core            820     723.81           749.57
+2      Core            819     725.65           751.41
+3      Core            820     727.49           753.25
+4      Core            819     729.33           755.09
+5      Core            820     731.17           756.93
+6      Core            820     733.01           758.77
+7      Control port    128     734.85           760.61
 =====  ==============  ======  ===============  ================
 
-The chains hold all 5,862 flip-flops. A shift of the longest chain takes 785
+The chains hold all 5,865 flip-flops. A shift of the longest chain takes 820
 cycles.
 
 Estimates

@@ -894,8 +894,8 @@ enabled, and the cycles and bursts in which each SRAM port is selected. Its
 gate-activity check fails a layout in which an SRAM clock pin has more edges
 than its port's selected cycles, plus one edge per write burst on port 0 and
 four edges for the reset. An enable held open, which no port sees, is found
-there and in the total. The control-port traces of every testbench run are
-compared cycle by cycle with those of release 1.1.
+there and in the total. The port traces of every testbench run are
+compared cycle by cycle with those of release 1.2 (section Revisions).
 
 Revisions
 =========

@@ -7,42 +7,54 @@ motion and residual phase in two CORDIC lanes, and adds the sixteen
 subapertures of each group of four range bins into block-floating-point
 partial images. Each merged range line leaves on the east edge with its line
 exponent. The block is one flat level, `spc`, in sky130hd at 83.3 MHz, with
-about 24,600 cells and seven 512x32 SRAMs, and it is implemented in two
+about 25,000 cells and seven 512x32 SRAMs, and it is implemented in two
 outlines from one netlist. Spare-cell clusters allow later changes in metal
 alone.
 
-![Base outline of revision 1.2](doc/images/spc_base.png)
+![Base outline of revision 1.3](doc/images/spc_base.png)
 
 ## Targets and results
 
-Revision 1.2 lowers the workload power with clock gates on every SRAM port,
-every motion term and each line-record entry, and keeps the function of
-revision 1.1 cycle for cycle at every port. Both outlines are laid out again
-from its netlist with the die, pins, spare cells and patch lanes of release
-1.1. The table gives the targets against run 033, which built and signed off
-both outlines (`signoff run --release`), and run 032, which measured release
-1.1's power. `runs/runs.csv` gives each run's commit. Timing and power
-figures of paths through the SRAMs rest on their typical-only model, derated
-as the constraints say, and are estimates.
+Revision 1.3 changes what a reset of one domain does to the other: the line
+record takes the control registers as they stand at the edge that samples
+the header, and no flop of one domain samples a flop that the other
+domain's reset clears asynchronously. Every other outcome at the ports is
+that of revision 1.2, cycle for cycle. Both outlines are laid out again from
+its netlist with the die, pins, spare cells and patch lanes of release 1.1.
+The table gives the targets against run 035, which built and signed off
+both outlines (`signoff run --release`). `runs/runs.csv` gives each run's
+commit. Timing and power figures of paths through the SRAMs rest on their
+typical-only model, derated as the constraints say, and are estimates.
 
 | Target | Specification | Base outline | Shorter outline | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`--release`, 30 checks) | PASS (`--release`, 31 checks) | 033 |
-| Workload power, typical corner | <= 115.0 mW | 113.37 mW (129.49 in 1.1) | 113.53 mW (130.50 in 1.1) | 032, 033 |
-| Setup / hold slack, func ss / ff | >= 0 | +0.775 / +0.114 ns | +0.250 / +0.045 ns | 033 |
-| Worst hold slack, any mode and corner | >= 0 | +0.114 ns | +0.045 ns | 033 |
-| Static drop, worst rail | <= 3% | 1.15% | 1.40% | 033 |
-| DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | 0 / clean / 0 | 033 |
-| Die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 033 |
-| Die and pins against release 1.1 | equal | equal | equal | 033 |
-| Utilization with spares and ties | 42% / 48%, each +-1 | 42.84% | 48.28% | 033 (check_final) |
-| SRAM hold slack, ss / ff | >= 0 | 0.528 / 0.202 ns | 0.512 / 0.198 ns | 033 |
-| SRAM port clocks against their selects | no edge beyond | equal to the selects | equal to the selects | 033 (power analysis) |
-| Spare clusters, spares free | every corridor point within 300 um | 23, 324 | 23, 324 | 033 (check_final) |
-| Throughput / latency (bench) | 257 / <= 274 cycles | 257 / 267 | same RTL | 033 |
-| Control-port traces against release 1.1 | equal | 12 of 12 runs equal | same RTL | 033 |
-| Coverage, lines / branches | >= 90% | 99.2% / 98.7% | same RTL | 033 |
-| Mutants | bars of the sign-off check | 50 of 50 caught, 2 proved equivalent | same RTL | 033 |
+| Sign-off verdict | SIGNOFF PASS | PASS (`--release`, 30 checks) | PASS (`--release`, 31 checks) | 035 |
+| Workload power, typical corner | <= 115.0 mW | 112.07 mW (113.37 in 1.2) | 114.15 mW (113.53 in 1.2) | 035 |
+| Setup / hold slack, func ss / ff | >= 0 | +0.268 / +0.114 ns | +0.273 / +0.116 ns | 035 |
+| Worst hold slack, any mode and corner | >= 0 | +0.114 ns | +0.116 ns | 035 |
+| Static drop, worst rail | <= 3% | 1.13% | 1.27% | 035 |
+| DRC / LVS / antennas | 0 / clean / 0 | 0 / clean / 0 | 0 / clean / 0 | 035 |
+| Die area | <= 3,060,000 / 2,941,711 um2 | 3,057,756 um2 | 2,939,468 um2 | 035 |
+| Die and pins against release 1.1 | equal | equal | equal | 035 |
+| Utilization with spares and ties | 42% / 48%, each +-1 | 41.43% | 48.47% | 035 (check_final) |
+| SRAM hold slack, ss / ff | >= 0 | 0.887 / 0.316 ns | 0.541 / 0.205 ns | 035 |
+| SRAM port clocks against their selects | no edge beyond | equal to the selects | equal to the selects | 035 (power analysis) |
+| Spare clusters, spares free | every corridor point within 300 um | 23, 324 | 23, 324 | 035 (check_final) |
+| Throughput / latency (bench) | 257 / <= 274 cycles | 257 / 267 | same RTL | 035 |
+| Control-port reset at each cycle from h-3 to h+3 of a header | specified outcome | 21 of 21 positions | same RTL | 035 |
+| Flops sampling a flop that the other domain's reset clears | none | none (release 1.2: 239) | same RTL | 035 |
+| Port traces against release 1.2 | equal | 11 of 12 runs equal; `table_reset` fails on 1.2 and passes here | same RTL | 035 |
+| Coverage, lines / branches | >= 90% | 99.2% / 98.4% | same RTL | 035 |
+| Mutants | bars of the sign-off check | 30 of 30 caught, control 20 of 20 (2 proved equivalent) | same RTL | 035 |
+
+## Release 1.3
+
+Release 1.3 is the commit that records run 035 in `runs/runs.csv`.
+`signoff run --release` gave SIGNOFF PASS on `spc` and `spc_short` with the
+layouts of commit 5a0509f's flow (run 035). The scripts and patch of the
+metal-only ECO of revision 1.1, which the layouts of revisions 1.2 and 1.3
+no longer need, stay in `eco/release_1_1/` outside the build, and run at
+commit a76fae5.
 
 ## Release 1.2
 
@@ -79,37 +91,41 @@ release 1.0 as it was.
 
 ## Status
 
-Done for revision 1.2: the power analysis of release 1.1 by class, unit and
-clock gate with the SRAM ports' selects and a gate-activity check (run 032);
-the savings plan in the specification (section Power) with its review
-(design review, cases G1 to G5 and R1 to R6); the RTL with gates on the
-SRAM ports, the motion terms and the line record, which passes the locked
-testbench unchanged, equivalence, coverage and the mutant bars; a check
-that compares every port of every bench run cycle by cycle with the RTL of
-release 1.1, and the case of a write followed after long gaps by a read of
-that word; the tree stage planned for the new gates (each beside its pin,
-balanced against the registers, late stream-port leaves moved up); both
-outlines laid out again and signed off with `--release` (run 033), with the
-project's checks, the hand-off views and both full hand-off checks, and the
-pictures (`doc/images/spc_base.png` above and `doc/images/spc_short.png`).
+Done for revision 1.3: the line record and every register that one domain
+reads from the other changed so that each reset of one domain alone gives a
+specified outcome at any time (specification, sections Clocks and Resets
+and Revisions; design review R6 and S4); the control-port reset swept over
+the cycles h-3 to h+3 of three kinds of header in the `table_reset` run,
+which release 1.2 fails at h+1; `make reset-crossings`, which lists each
+flop of one domain that samples a flop cleared asynchronously by the other
+domain's reset (239 in release 1.2, none now); the port traces compared
+with release 1.2; the six rules of the interface and specification that a
+reader could not find; both outlines laid out again and signed off with
+`--release` (run 035), with the project's checks, the hand-off views and
+both full hand-off checks, and the pictures (`doc/images/spc_base.png`
+above and `doc/images/spc_short.png`).
 
 Open and weaknesses:
 
-* The shorter outline's west input registers arrive 0.438 ns before the
-  mean register arrival at the slow corner, against 0.5 ns; its power lies
-  1.47 mW under the goal.
-* The control-port registers of the base outline come 0.43 ns after the
-  core registers at the slow corner (0.11 ns in release 1.1); the block's
-  timing covers it, and the motion terms' gates are not moved up the tree.
-* The enable-loaded registers that remain ungated take 1.0 mW on their
-  clock pins, and the repair buffers 12.9 mW; neither was changed.
+* The shorter outline's workload power lies 0.85 mW under the goal, and
+  its port skew at the registers is 0.491 ns against 0.5 ns. Its repair
+  buffers take 13.7 mW and vary by about 1 mW between builds.
+* Setup slack at ss is +0.27 ns in both outlines (+0.78 ns in the base
+  outline of release 1.2); the worst paths are in the rotators.
+* The base outline's utilization is 41.43%, within 0.43 points of the
+  lower edge of its band.
+* The enable-loaded registers that remain ungated and the repair buffers
+  were not changed for power.
 * An SRAM write clock may come up to 0.5 ns after the mean register
-  arrival (read clocks 0.3 ns); the shorter outline's RB1 write clock is
-  0.35 ns late at the tree stage.
+  arrival (read clocks 0.3 ns).
+* The trim's choice of a stronger delay cell rests on placement estimates
+  for three cells.
 * The port traces are compared in the four-state simulator at rising edges
-  only; sign-off runs the bench in Verilator.
+  only; sign-off runs the bench in Verilator. The reset-crossing check
+  covers functional mode and the netlist after synthesis, not glitches of
+  a reset inside one domain.
 * The patch lanes and spare plan are those of release 1.1; no change in
-  metal has been made on the layouts of revision 1.2.
+  metal has been made on the layouts of revisions 1.2 and 1.3.
 * A spare flop that an ECO uses needs a branch of its domain's clock tree
   (design review V4).
 * Timing through the SRAMs rests on their typical-only views.
@@ -123,8 +139,9 @@ The test command, which continuous integration runs, is:
 It runs the model's self-test and checks that the committed cases are what
 the model writes, the testbench under sign-off with coverage and mutants, the
 four-state reset check, the port traces of every bench run against the RTL
-of release 1.1 (taken from the repository's history, so the checkout must be
-a full clone), the SRAM port gate case, synthesis, equivalence of the
+of release 1.2 (taken from the repository's history, so the checkout must be
+a full clone), the SRAM port gate case, synthesis, the reset-crossing check
+of the netlist and of release 1.2's, equivalence of the
 netlist with the RTL, the base outline through placement with its checks,
 the early sign-off of the placed database, the floorplan check, the scan
 shift simulation, the worst-path summary and the rebuild check. Each check
@@ -142,7 +159,8 @@ Other targets:
 | `make compare_pins` | Pins of the shorter outline against the base |
 | `make compare-pins-release` | Die and pins of each outline against release 1.1's |
 | `make power-analysis OUTLINE=base` | Power by class, unit and clock gate, SRAM port selects and the gate-activity check, from sign-off's power report |
-| `make port-traces` | Every bench run's port traces against the RTL of release 1.1 |
+| `make port-traces` | Every bench run's port traces against the RTL of release 1.2 |
+| `make reset-crossings` | Flops of one domain that sample a flop cleared asynchronously by the other domain's reset, in `build/spc/reset_crossings/` |
 | `make integration-figures OUTLINE=base` (or `short`) | Clock insertion delays at three corners, supply straps, pins and scan chains of the final layout, in `build/spc/OUTLINE/reports/` |
 | `make cases` | Testbench cases regenerated from the reference model |
 | `make rebuild-check` | Stages that rerun after date and content edits, with the tools stubbed |
@@ -184,3 +202,4 @@ KLayout, Magic, Netgen and Verilator as installed, the sky130A PDK at
 | `signoff/` | Sign-off configurations, locked limits, pending items |
 | `runs/` | Run table and records |
 | `tools/` | Tool commands, synthesis script, versions |
+| `eco/release_1_1/` | Metal-only ECO of revision 1.1, kept outside the build; it runs at commit a76fae5 |
