@@ -63,3 +63,5 @@ run,date,commit,outline,stage,wns_func_ss_ns,tns_ns,hold_ff_ns,overflow,drc,cell
 034_release_1_2,2026-12-22,f811e16,short,release run from a fresh clone (make -j2 signoff: PASS),+0.250,0.000,+0.045,1,0,387996
 035_revision_1_3,2026-12-23,5a0509f,base,revision 1.3 layout (full sign-off with --release: PASS; 112.07 mW),+0.268,0.000,+0.114,0,0,378568
 035_revision_1_3,2026-12-23,5a0509f,short,revision 1.3 layout (full sign-off with --release: PASS; 114.15 mW),+0.273,0.000,+0.116,11,0,389540
+036_release_1_3,2026-12-23,6f77423,base,release run from a fresh clone (make -j2 signoff: PASS),+0.268,0.000,+0.114,0,0,378568
+036_release_1_3,2026-12-23,6f77423,short,release run from a fresh clone (make -j2 signoff: PASS),+0.273,0.000,+0.116,11,0,389540

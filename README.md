@@ -49,9 +49,12 @@ typical-only model, derated as the constraints say, and are estimates.
 
 ## Release 1.3
 
-Release 1.3 is the commit that records run 035 in `runs/runs.csv`.
-`signoff run --release` gave SIGNOFF PASS on `spc` and `spc_short` with the
-layouts of commit 5a0509f's flow (run 035). The scripts and patch of the
+Release 1.3 is commit 6f77423. `signoff run --release` gave SIGNOFF PASS
+on `spc` and `spc_short` (run 035). From a fresh clone of it with an empty
+build folder, `make -j2 signoff` synthesized the RTL, laid out both
+outlines, ran the sign-off command on each (SIGNOFF PASS) and then the
+project's checks of them, with exit 0 in 20 minutes, and both final DEFs
+came out byte for byte as signed off (run 036). The scripts and patch of the
 metal-only ECO of revision 1.1, which the layouts of revisions 1.2 and 1.3
 no longer need, stay in `eco/release_1_1/` outside the build, and run at
 commit a76fae5.
